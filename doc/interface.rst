@@ -607,6 +607,11 @@ to 16k+15 and global rows 512k to 512k+511. Every slice port is timed on
      - 256
      - 10
      - Action word of table 1
+   * - ``act_slice``
+     - in
+     - 2
+     - 
+     - Number k of this slice, tied by the top; an instruction writes here when destination bits 5:4 equal it
    * - ``hdr_out_data``
      - out
      - 512
@@ -709,7 +714,7 @@ logic. Hold budgets are 0 ps on every port.
      - 480
      - 
      - 209
-   * - ``hdr_in_enable``, ``hdr_in_write``, ``rst_n``
+   * - ``hdr_in_enable``, ``hdr_in_write``, ``rst_n``, ``act_slice``
      - top register to clock gates
      - 300
      - 
