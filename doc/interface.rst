@@ -327,7 +327,7 @@ OKAY.
      - ``STATUS``
      - RO
      - 
-     - bit 0 busy, bit 1 core in reset, bit 2 the last command ended in SLVERR
+     - bit 0 busy, bit 1 core in reset, bit 2 the last command ended in SLVERR (0 after a config reset)
    * - 0x010
      - ``COMMAND``
      - RW
@@ -470,13 +470,14 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles
      - every header in flight, the queues and buffers, credits, counters, an issued slot (answered SLVERR)
-     - key select, seeds, contexts, entries, action words, the config side
+     - key select, seeds, contexts, entries, action words, the staging words and ``COMMAND`` (while it lasts, ``STATUS`` bit 1 is 1 and a ``COMMAND`` write is answered SLVERR)
    * - ``cfg_rst_n``
      - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
      - the AXI side, staging words, ``COMMAND``, a command not yet issued
      - the core side and an issued slot, which completes
 
-Each reset pin goes to its own two-register synchronizer. The core side
+Each reset pin goes to its own two-register synchronizer, ``rst_n`` on
+``clk`` and ``cfg_rst_n`` on ``cfg_clk``. The core side
 leaves reset three ``clk`` edges after ``rst_n`` rises, all five parts on
 the same edge. While the core is in reset ``in_ready`` and ``out_valid``
 are 0. ``in_ready`` rises in the first cycle after the core leaves reset.
@@ -526,12 +527,17 @@ to 16k+15 and global rows 512k to 512k+511. Every slice port is timed on
      - in
      - 24
      - 1
-     - Local container of each key container, 4 bits each: table 0 c0, c1, c2, then table 1 c0, c1, c2
+     - New key select of a slot, the local container of each key container, 4 bits each: table 0 c0, c1, c2, then table 1 c0, c1, c2
+   * - ``key_write``
+     - in
+     - 1
+     - 1
+     - The slice's key select register takes ``key_sel`` at edges where this is 1 (a key select slot at its edge 1)
    * - ``key_cand``
      - out
      - 192
      - 1
-     - The west register's containers that ``key_sel`` names, 32 bits each in the same order
+     - The west register's containers that the key select register names, 32 bits each in the same order
    * - ``probe_valid``
      - in
      - 1
@@ -581,7 +587,7 @@ to 16k+15 and global rows 512k to 512k+511. Every slice port is timed on
      - out
      - 4
      - 6
-     - Way w matched the lookup probed four cycles earlier; 0 for no lookup
+     - Way w matched the lookup that the top launched at edge 3 (registered at edge 6); 0 for no lookup
    * - ``hit_index``
      - out
      - 44
@@ -638,6 +644,12 @@ to 16k+15 and global rows 512k to 512k+511. Every slice port is timed on
      - 
      - Chain outputs
 
+Each slice keeps its own copy of the low four bits of the key select, and
+the top keeps bits 5:4 for its 4:1 choice. Both copies are written at the
+same edge, so ``key_cand`` leaves a slice register through the 16:1
+multiplexers only, and the key select path never spans both levels in one
+cycle. The copies have no reset.
+
 A probe launched by the top at edge 3 is registered by the slice at edge
 4; the macro of the row's way takes its address at edge 5; the per-way
 match and index are registered at edge 6 and the top takes them at edge 7.
@@ -666,6 +678,8 @@ and a select flop ``sel``. In every cycle:
   the FIFO's head, or from the result of edge 12 when the FIFO is empty,
   and its valid bit is set.
 * A result that is not loaded into a head is written to the FIFO.
+* With no result and an empty FIFO nothing is loaded, and the target's
+  valid bit stays 0.
 
 The FIFO's eight entries are the credits of the fetch stage: one is taken
 when a header's fetch is issued and returned when the header leaves the
@@ -719,8 +733,8 @@ logic. Hold budgets are 0 ps on every port.
      - 300
      - 
      - 389
-   * - ``key_sel``
-     - configuration register
+   * - ``key_sel``, ``key_write``
+     - slot data register to the slice's key select register
      - 300
      - 
      - 389

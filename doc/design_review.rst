@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan of the stage was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults that they could show with a failing case. Rows 1 to 8 come from that
+review. Rows 9 to 12 come from a second review of the amended plan. Every
+fix is part of the Specification.
+
+A row is closed when the run or check that covers it exists and passes.
+Testbench runs are named as in the Verification document. Layout checks are
+the scan shift simulation, flat timing at SS and FF, the placement slack of
+edges 3, 6 and 8, and the static IR analysis of each level. At the time of
+writing the testbench runs are written but do not yet compile, and no
+layout exists, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A 4-entry dispatch queue whose credit is taken at acceptance and
+       returned at dispatch, behind a registered ``in_ready``, admits 4
+       headers every 5 cycles. The stage runs at 0.80 headers a cycle with
+       no collision at all.
+     - high
+     - The queue holds both probes of a header and has 8 entries. Every
+       buffer's credit loop is derived beside its depth (Specification,
+       section Flow control).
+     - ``back_to_back`` (1.0 headers a cycle with no collisions) and the
+       ``headers_per_kcycle`` figure of ``workload``
+     - open
+   * - 2
+     - Row and action sums wrap in 11 bits. With action_base 1,984,
+       action_limit 2,047 and index 100 the sum 2,084 wraps to 36 and
+       fetches another tenant's word without a forced miss.
+     - high
+     - Sums are formed in 12 bits and a carry forces a miss. Limits are
+       offsets from the base, so the check runs beside the addition.
+     - ``limits`` (directed cases at the top of both spaces, with the
+       forced-miss counters read back)
+     - open
+   * - 3
+     - With busy cleared at slot issue, the next command's staging writes
+       land before the bank write 4 to 10 cycles later. A core reset between
+       issue and the bank write drops the write after an OKAY response.
+     - high
+     - Staging is copied into a core-side slot data register at issue. The
+       response comes when the memory write is done, or SLVERR when a core
+       reset drops the slot.
+     - ``slots`` (back-to-back commands with no wait) and ``reset_sweep``
+       (a core reset in each cycle of a slot), each checked through lookups
+     - open
+   * - 4
+     - A header with both probes in slice 1 sends its second probe at the
+       edge at which a following entry slot was to write slice 1. One of
+       the two is lost, or the header sees the new entry.
+     - medium
+     - Slots pass the dispatch and fetch queues in order and write when
+       their turn comes. The fixed edges hold only without collisions.
+     - ``slots`` (a slot right after a colliding header to the same slice
+       and to the same bank, with the header checked against the old
+       contents)
+     - open
+   * - 5
+     - With ``test_mode`` 1, a chain pattern puts 0 into the slice reset
+       register, which clears every resettable slice flop in mid-shift.
+     - high
+     - In test mode every internal reset is driven from its pin.
+     - scan shift simulation through every chain, on the netlist with the
+       chains stitched
+     - open
+   * - 6
+     - ``cfg_rst_n`` falling just before the ``clk`` edge that copies a
+       slot's command leaves part of the index cleared, and another tenant's
+       action word is written.
+     - medium
+     - Only the synchronizers see a reset pin asynchronously. Every other
+       flop is reset synchronously by its domain's synchronized reset.
+     - ``reset_sweep`` (each reset alone and both together at each cycle
+       of a slot's transfer between clocks, memory contents checked after)
+     - open
+   * - 7
+     - Counted from acceptance to hand-off the pipeline was 14 cycles, not
+       13. The one-cycle ALU (16:1 operand mux, 32-bit prefix adder, result
+       select) comes to about 940 ps at SS, so the spare cycle would be
+       spent and the latency would reach 14 with no margin.
+     - medium, high once the spare is used
+     - Latency is counted to the hand-off edge. The ALU takes two stages,
+       remap joins dispatch, the action remap drives the bank pins directly
+       and the compare registers per-way match. This keeps 13 cycles with
+       one spare.
+     - ``latency_cycles`` figure of ``workload``, and placement slack of
+       edges 3, 6 and 8
+     - open
+   * - 8
+     - ``out_ready`` as a same-cycle enable of 2,048 head flops needs about
+       170 clock-gate enables up to 440 um from the pin. With 334 ps left
+       after the 355 ps input delay the best placement misses by about
+       60 ps and the planned one by about 130 ps.
+     - high
+     - Two head registers per slice read through a 2:1 mux. ``out_ready``
+       reaches only the copied select flops and the top's valid copy, and
+       everything else loads a cycle later.
+     - flat timing at SS and FF of the ``out_ready`` paths, and
+       ``backpressure`` (``out_ready`` random in every cycle, output checked
+       header by header)
+     - open
+   * - 9
+     - The top's IR analysis with only its own cells and macros leaves out
+       the four slices' current, 4 x (cells + 24 mW), which its grid carries
+       to the slices' M5 pins. The top then passes 2.0% while a slice cell
+       sees more than 3% in all.
+     - high
+     - The top analysis loads each slice's M5 supply pins with that slice's
+       full power from its own run, which the sign-off command does by
+       default for a hardened block. The limit is split as 2.0% at the top
+       and 1.0% in the slice.
+     - static IR analysis of the top with the slices' power, and of the
+       slice
+     - open
+   * - 10
+     - With ``cfg_phase`` of unstated polarity the divider can start on the
+       other ``clk`` edge. ``cfg_clk`` is then one ``clk`` cycle away from
+       the fabric's config clock, and every 780 ps AXI budget is off by
+       709 ps against the fabric.
+     - high
+     - ``cfg_phase`` is 1 in the ``clk`` cycle before each rising edge of
+       the fabric's config clock, and ``cfg_clk`` rises on the edge where it
+       was sampled 1. It has a 300 ps input budget against ``clk`` and 0 ps
+       hold. The testbench drives the AXI side from its own fabric clock.
+     - every testbench run, whose AXI side runs on the testbench's fabric
+       clock, ``registers`` in particular, and flat timing at SS and FF of
+       ``cfg_phase`` and the AXI ports
+     - open
+   * - 11
+     - A config reset cleared a config-side busy flag while a slot was still
+       in flight. The next command could overwrite the slot data register
+       before the bank write, or the old slot's completion could answer the
+       new command.
+     - high
+     - The slot completes. Its busy flag is kept on the core side and
+       cleared only by completion or a core reset, and a new command waits
+       while it is set. The completion of a slot issued before the config
+       reset gives no response.
+     - ``reset_traffic`` (a config reset with a slot in flight, then a new
+       command) and ``reset_sweep``
+     - open
+   * - 12
+     - If a core reset cleared key select and the seeds while the memories
+       kept their contents, headers after the reset would build other keys
+       and hashes and miss against every entry written before it.
+     - medium
+     - Key select and the seeds keep their values through either reset,
+       like the memories. They must be written after power-up before the
+       first header.
+     - ``reset_traffic`` (lookups after each reset checked against the
+       reference model, which keeps key select and seeds)
+     - open

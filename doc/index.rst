@@ -1,0 +1,11 @@
+Omdurman-MAU
+============
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   integration
+   verification
+   design_review

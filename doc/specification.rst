@@ -1,0 +1,645 @@
+Specification
+=============
+
+Omdurman-MAU is one exact-match match-action stage of a multi-tenant switch
+pipeline. Every header is looked up in two tables that belong to its tenant,
+and the action words of the entries that hit rewrite the header's writable
+containers. The stage takes one header a cycle on a 1.41 GHz clock in ASAP7
+and holds 42 SRAM macros. The ports, formats, register map, resets as seen at
+the ports and slice port budgets are given in the Interface note, which is
+binding. This document gives the design behind them.
+
+Function and rate
+-----------------
+
+A header is a 2,048-bit vector of 64 containers of 32 bits, with a 6-bit
+tenant ID. For each of its two tables the stage builds a 96-bit key from three
+selected containers, hashes it, and maps the hash into the tenant's share of
+the match rows with the tenant's context. The match returns an action index,
+which the tenant's context maps to one of 2,048 action words. Each action word
+holds four instructions, and an ALU for every writable container applies the
+instructions of both tables. The header then leaves, changed or not, with its
+tenant.
+
+The switch has four pipes of 12 stages, so the block is placed 48 times on
+the die. Each stage must carry line rate for 800 Gb/s of minimum-size packets
+in its pipe. A 64-byte frame takes 84 bytes on the wire with its preamble and
+gap, which is 672 bits, so a pipe carries 800 Gb/s / 672 b = 1.19 G packets
+a second. At 0.85 headers a cycle the stage carries 0.85 x 1.41 GHz = 1.20 G
+headers a second, which covers it.
+
+We expect to sustain 8/9 of a header a cycle. Each tenant's two tables are
+placed in different slices, so its two probes never meet. The two action
+fetches of a header go to random banks of eight, and they collide in one
+header in eight. A collision costs one cycle, so eight headers take nine
+cycles on average, which is 8/9 = 0.889 headers a cycle (889 headers per
+thousand cycles) against the specification's 0.85. Each configuration write
+also takes the place of one header, so the rate under configuration traffic
+is lower by the share of write slots.
+
+Levels and units
+----------------
+
+There are two levels. The top is ``mau``. The partition ``mau_slice`` is
+hardened once and placed four times as ``u_slice0`` to ``u_slice3``. Slice k
+owns containers 16k to 16k+15 and global rows 512k to 512k+511.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - key select
+     - slice, top
+     - Each slice picks a candidate for each of the six key containers out of
+       its own 16. The top takes the candidate of the slice that owns the
+       container.
+   * - hash
+     - top
+     - CRC-32 of each 96-bit key, seeded per table. Bits 10:0 index rows.
+   * - tenant context
+     - top
+     - Two ``fakeregfile_64x64`` (1R1W), one per table, addressed by tenant.
+   * - remap
+     - top
+     - Row from row base and masked hash in 12 bits, with the forced-miss
+       check beside the addition.
+   * - probe dispatch
+     - top
+     - Slice from row bits 10:9. One probe per slice per cycle.
+   * - match
+     - slice
+     - Eight ``fakeram_256x128`` as four ways of 512 rows (way w, half h is
+       macro 2w+h), with a four-way compare.
+   * - action fetch
+     - top
+     - Action address in 12 bits with its forced-miss check. Eight
+       ``fakeram7_256x256``, bank from address bits 2:0 and row from bits
+       10:3.
+   * - header buffer
+     - slice
+     - 16-entry FIFO of the slice's 512 header bits, written on entry and
+       read at the ALUs.
+   * - action ALUs
+     - slice
+     - One 32-bit ALU for each writable container.
+   * - output buffer
+     - slice, top
+     - 8-entry FIFO of results and two head registers at the east edge. The
+       top keeps the same logic for valid bits and tenants.
+   * - config
+     - top
+     - AXI4-Lite slave, staging registers, write slots and counters.
+
+The memories stand behind wrappers, as do the clock gates, the clock divider
+and the synchronizers. The kit's Verilog model of ``fakeregfile_64x64`` has
+the wrong ports, so simulation uses the project's own model of it.
+
+The sizing parameter
+~~~~~~~~~~~~~~~~~~~~
+
+``WRITABLE`` is the number of writable containers per slice, which are local
+containers 0 to ``WRITABLE``-1. It is planned at 12 and may be set from 6 to
+14 once trial synthesis gives the area. It sets the number of ALUs in each
+slice and nothing else, so the throughput does not depend on it. The slice
+estimate of 70,000 cells is for 12.
+
+Formats
+-------
+
+The entry, context row, action word, instruction and opcode formats, the
+hash definition and the lookup rules are given in the Interface note, section
+Lookup and rewrite. Two design points lie behind them:
+
+* Limits are stored as the largest offset from the base that the tenant
+  owns. The limit check then runs beside the base addition rather than after
+  it, which keeps it off the critical path at edges 3 and 8.
+* Row and action sums are formed in 12 bits and a carry out of bit 10 forces
+  a miss. An 11-bit sum would wrap into another tenant's rows or words.
+
+Every instruction reads the containers as the header entered the stage, so
+instructions never see each other's results and the ALUs need no forwarding.
+
+Pipeline
+--------
+
+Edge n is the ``clk`` edge at which a register captures the header that was
+accepted at edge 0. The latency counts the edges from the one that accepts a
+header to the one at which the next stage takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Slice
+   * - 0
+     - ``in_valid`` and ``in_tenant`` captured
+     - header bits captured at the west edge
+   * - 1
+     - key registers (4:1 of slice candidates), context read address
+     - header written to the header buffer
+   * - 2
+     - hash registers, context data registered
+     -
+   * - 3
+     - remap and dispatch into the probe registers or the dispatch queue
+     -
+   * - 4
+     -
+     - probe registers (crossing)
+   * - 5
+     -
+     - match macros capture the address
+   * - 6
+     -
+     - per-way match and index registered
+   * - 7
+     - way priority, hit registers (crossing)
+     -
+   * - 8
+     - action remap and bank check, action macros capture the address
+     -
+   * - 9
+     - bank select, action data registers
+     -
+   * - 10
+     -
+     - action registers (crossing), header buffer head
+   * - 11
+     -
+     - instruction choice and operand select
+   * - 12
+     -
+     - operation and result select into the output buffer
+
+``out_valid`` rises after edge 12 and the next stage can take the header at
+edge 13, so the latency is 13 cycles against the specification's 14.
+
+Three stages are the tightest, and we check them first at placement:
+
+* remap and dispatch at edge 3,
+* the match compare at edge 6, where the macro output arrives at about
+  240 ps (an estimate from the typical-only macro model) and a 104-bit
+  equality follows (96 key bits, tenant, table and valid),
+* the action remap at edge 8, which drives the bank address pins directly.
+
+The spare cycle goes to whichever of the three fails. No other stage may be
+added, because a second one would use the whole 14-cycle bound.
+
+The ALU takes two stages (edges 11 and 12). Operand select (a 16:1 mux), a
+32-bit prefix adder and the result select come to about 940 ps at SS, which
+is an estimate, against 709 - 20 = 689 ps of a cycle after the setup
+uncertainty.
+
+Flow control
+------------
+
+Only the narrow control path waits. The 512-bit header slices never stall in
+place. They wait in the header buffers while their lookups are delayed.
+
+* A dispatch queue before the probe registers and a fetch queue before the
+  action banks absorb collisions. Each queue is bypassed when empty.
+* Two probes of one header to one slice go out in two cycles, table 0 first.
+  Two fetches to one bank do the same.
+* The match pipelines in the slices never stall, so the top pairs each hit
+  with its probe by the fixed delay from edge 3 to edge 7.
+
+Every buffer grants credits to the stage that fills it. Its depth covers its
+credit loop, which is the number of cycles from taking a credit to its first
+reuse, so that the stage runs at one header a cycle when nothing collides.
+The entries beyond the loop hold headers kept back by collisions. A longer
+run of collisions stops the stage that fills the buffer until the backlog
+clears, which costs cycles but loses nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Entry
+     - Credit goes to
+     - Loop (cycles)
+     - Depth
+   * - dispatch queue
+     - both probes of a header
+     - ``in_ready``
+     - 5
+     - 8
+   * - header buffer
+     - 512 header bits (per slice)
+     - ``in_ready``
+     - 13
+     - 16
+   * - fetch queue
+     - both fetches of a header
+     - dispatch
+     - 6
+     - 8
+   * - output buffer
+     - 512 result bits (per slice)
+     - fetch
+     - 7
+     - 8
+
+The loops are counted as follows:
+
+* Dispatch queue. A header takes its credit when it is accepted at edge 0.
+  Its probes leave at edge 3 at the earliest. The return is registered at
+  that edge, to keep the dispatch decision off the ``in_ready`` path, and is
+  counted at edge 4, where ``in_ready`` is set again. A new header takes the
+  credit at edge 5, so the loop is 5 cycles, and the 8 entries leave 3 for
+  collisions.
+* Header buffer. The credit is taken at edge 0 and the header is written at
+  edge 1. The ALUs read the head up to edge 12, because containers that no
+  instruction writes pass straight from it into the result. The return is
+  counted at edge 12, ``in_ready`` is set there, and a new header takes the
+  entry at edge 13. The loop is 13 cycles, and the 16 entries leave 3 for
+  collisions.
+* Fetch queue. Dispatch takes a credit at edge 3 when the probes go out. The
+  fetches leave the queue at edge 8 at the earliest, where the return is
+  counted, and dispatch can use the credit at edge 9. The loop is 6 cycles,
+  and the 8 entries leave 2 for collisions.
+* Output buffer. Fetch takes a credit at edge 8. The result enters the output
+  buffer at edge 12 and the header is handed on at edge 13 at the earliest.
+  The transfer is seen in registered state at edge 14, and a fetch can use
+  the credit at edge 15. The loop is 7 cycles and the depth 8. The Interface
+  note returns the credit when the header passes the FIFO or leaves it
+  (section Output buffer), which is at edge 12 at one header a cycle, so the
+  loop in the RTL is at most 7 cycles and 8 entries cover it either way.
+
+``in_ready`` is a register. It is set one cycle ahead from the credits left
+after each edge, so it never depends on ``in_valid`` or on any logic after
+the input port in the same cycle. This gives the upstream stage 355 ps of
+its cycle for the ready path, and it costs the one cycle that the loops of
+the dispatch queue and the header buffer count.
+
+Output handshake
+~~~~~~~~~~~~~~~~
+
+``out_ready`` arrives 355 ps into the cycle, which leaves 709 - 355 - 20 =
+334 ps. A same-cycle load enable into all 2,048 head flops of a single head
+register cannot close in that time. It needs about 170 clock-gate enables
+spread up to about 440 um from the pin, and the best placement misses by
+about 60 ps (both figures are estimates). We therefore use two head
+registers in each slice, read through a 2:1 mux whose select flop toggles on
+every transfer:
+
+* Only the select flops (copied about 16 times a slice, beside the
+  ``out_header`` pins) and the top's copy of the valid bits see ``out_ready``
+  in the cycle it arrives.
+* The head registers and the FIFO are loaded a cycle later from registered
+  state.
+* The top keeps its own copy of the output buffer's valid bits and tenants,
+  which drives ``out_valid`` and ``out_tenant``.
+
+The exact update rule is in the Interface note, section Output buffer. All
+five copies hold the same state.
+
+Configuration and write slots
+-----------------------------
+
+The control port is AXI4-Lite with 32-bit data and a 12-bit address, on
+``cfg_clk``. The registers and commands are given in the Interface note,
+section Configuration registers. A command is written into the staging words
+and the ``COMMAND`` register, and becomes a write slot in the header stream:
+
+* At issue the staging words are copied into a slot data register on the
+  core side, so the next command's staging writes can start at once.
+* ``in_ready`` is held low for one cycle and the slot takes that header's
+  place in the pipeline.
+* The slot passes the dispatch and fetch queues in order with the headers.
+  It writes key select, seeds and context at edge 1, an entry when its turn
+  reaches its slice's probe register, and an action word when its turn
+  reaches the action banks.
+* Headers accepted before the slot see the old contents and headers accepted
+  after it see the new, whatever collisions delay either. The fixed edges of
+  the pipeline table hold only when nothing collides, so a slot never writes
+  at a fixed edge.
+* The write response is given when the memory write is done. A slot that a
+  core reset drops is answered SLVERR.
+
+The slot's busy flag is kept on the core side. It is set at issue and
+cleared only when the slot's memory write is done or by a core reset. A new
+command waits while it is set, and ``STATUS`` bit 0 shows it.
+
+A config reset does not stop a slot that was already issued. The slot
+completes, but its completion gives no response, because the config reset
+cleared the record that a response was owed. A command written after the
+config reset waits until the busy flag clears. When a core reset follows,
+the slot is dropped and the busy flag is cleared, again without a response.
+
+Key select and the two hash seeds are configuration, like the memories.
+Neither reset changes them, and they have no reset value. Software must
+write them, the contexts, the entries and the action words after power-up
+and before the first header.
+
+Clocks
+------
+
+There are two clocks, and no asynchronous clocks.
+
+* ``clk`` enters at the south-west corner, where the pipe's clock spine ends.
+  Its period is 709 ps (1.41 GHz), and 4 ns (250 MHz) in scan shift.
+* ``cfg_clk`` is ``clk`` divided by two inside the block, at 1,418 ps
+  (705 MHz). It is not a port.
+
+The divider register samples ``cfg_phase`` at every ``clk`` edge, and its
+output drives ``cfg_clk`` through the clock mux. The pipe drives
+``cfg_phase`` to 1 in the ``clk`` cycle before each rising edge of the
+fabric's config clock, so it toggles at every ``clk`` edge. ``cfg_clk``
+rises on the edge where ``cfg_phase`` was sampled 1, which is the edge on
+which the fabric's config clock rises, so every stage's ``cfg_clk`` is in
+phase with the fabric. The AXI budgets then hold against the fabric's clock
+as well as against ``cfg_clk``, and the testbench drives the AXI side from a
+fabric clock of its own with ``cfg_phase`` derived as above.
+
+* ``cfg_phase`` has a 300 ps input budget against ``clk`` and a 0 ps hold
+  budget, like the other inputs on ``clk``.
+* The divider register has no reset and is on no scan chain, because it
+  drives a clock.
+* Paths between ``clk`` and ``cfg_clk`` are synchronous and are timed as
+  ordinary paths between the two clocks, with no exception.
+* In test mode (``test_mode`` 1) the clock mux passes ``clk`` as ``cfg_clk``,
+  so every flop shifts on one clock.
+
+Resets
+------
+
+``rst_n`` (core) and ``cfg_rst_n`` (config) reach only their synchronizers
+asynchronously. Each goes to its own two-register synchronizer, ``rst_n`` on
+``clk`` and ``cfg_rst_n`` on ``cfg_clk``. Every other flop is reset
+synchronously by its domain's synchronized reset, because ASAP7's scan flops
+have no asynchronous reset, and so that a reset never changes a flop between
+edges, in its own domain or at a memory pin. The top gives the synchronized
+core reset to each slice as a registered reset, so all five parts leave
+reset on the same edge, three ``clk`` edges after ``rst_n`` rises.
+
+Each reset alone does the following, and the Interface note lists the exact
+state in its section Resets:
+
+* A core reset drops every header in flight, clears the queues, buffers,
+  credits and counters, drops an issued slot (answered SLVERR) and holds
+  ``in_ready`` and ``out_valid`` low. The config side keeps running and
+  answers a ``COMMAND`` write with SLVERR while the core is in reset.
+* A config reset clears the AXI side, the staging words, ``COMMAND`` and a
+  command not yet issued. The core side keeps running, and an issued slot
+  completes.
+* Neither reset changes key select, the seeds or any memory.
+
+No port accepts a transfer while the logic behind it is in reset.
+``in_ready`` and ``out_valid`` are 0 while the core is in reset, and the AXI
+ready and valid outputs are 0 while the config side is in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Both resets must be held for at least 8 ``clk`` cycles.
+
+* ``rst_n``. The pin can fall just after an edge, so the first synchronizer
+  stage may take it up to 1 cycle late. The two synchronizer stages and the
+  registered reset take 3 more cycles before every core flop is in reset.
+  The config side must then see the core in reset for a whole ``cfg_clk``
+  cycle, so that ``STATUS`` bit 1 shows it and a ``COMMAND`` write is
+  answered SLVERR. That is 2 ``clk`` cycles, and the ``cfg_clk`` cycle may
+  start 1 ``clk`` cycle late because of its phase. This gives
+  1 + 3 + 2 + 1 = 7 cycles, and we set 8 so that both resets have one
+  length.
+* ``cfg_rst_n``. The first stage may take it up to 1 ``cfg_clk`` cycle late,
+  the two stages take 2 more, and 1 ``cfg_clk`` edge with the synchronized
+  reset asserted clears the AXI side. This gives 4 ``cfg_clk`` cycles, which
+  is 8 ``clk`` cycles.
+
+In test mode every internal reset, the slices' included, is driven from its
+pin, so that shift never resets a flop.
+
+Scan and clock gating
+---------------------
+
+We use full scan. Every flop except the divider register is on a chain.
+
+* Each slice has 4 chains, with ``scan_in`` and ``scan_out`` of 4 bits.
+* The top has 16 chains at its ports. Top chain k runs through its share of
+  the top flops and then through chain k mod 4 of slice k/4 (integer
+  division), so chains 0 to 3 end in slice 0 and chains 12 to 15 in slice 3.
+* No chain ends on a synchronizer's first stage. That flop can go
+  metastable in function, so its output drives only its second stage and
+  the next scan input, and never a port.
+* ``scan_en`` selects shift and is also the test enable of every clock gate.
+* ``test_mode`` bypasses the clock divider and every internal reset, as
+  above.
+
+Shift runs at 250 MHz. The top flops are shared evenly over the 16 chains,
+so the chains differ in length only by the slice chains, which the slice's
+own stitching balances.
+
+Every register group with a load enable has a clock gate (the ICGx1 cell
+behind the clock gate wrapper, with its test enable on SE). This includes
+the buffer entries, the head registers, the action registers and the
+macros' clock pins.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   +----+----------------+--+----------------+----+  north
+   |    |  slice 2 (MX)  |ch|  slice 3 (MX)  |    |
+   | W  |  macro row     |  |  macro row     | E  |
+   |    +----------------+--+----------------+    |
+   |    | key/hash/ctx  | action banks 0-7  | out |
+   |    | dispatch      |  fetch, config    | ctl |
+   |    +----------------+--+----------------+    |
+   |    |  macro row     |  |  macro row     |    |
+   |    |  slice 0 (R0)  |ch|  slice 1 (R0)  |    |
+   +-clk+----------------+--+----------------+----+  south (AXI)
+
+The slices sit in two rows of two. The top holds a band across the middle
+and thin strips along the west and east edges. The header runs west to east
+and the lookups run north and south between the band and the slices, so
+every macro round trip stays short.
+
+Slice
+~~~~~
+
+* The eight ``fakeram_256x128`` macros are 16.72 x 84 um each, which is
+  8 x 16.72 x 84 = 11,236 um2.
+* The cells come to about 10,000 um2 at about 70,000 cells. Both figures
+  are estimates until trial synthesis.
+* Utilization counts cells, taps and macros over the core. At the
+  specification's 63% the slice core is (11,236 + 10,000) / 0.63 = 33,700
+  um2, about 170 x 200 um.
+
+The outline sets the exact shape. Across the top's 350 um width stand two
+slices, one channel of at most 12 um and the two edge strips. With a 10 um
+channel and 4 um strips the slice is 166 um wide, and 33,700 / 166 = 203 um
+tall.
+
+The eight macros stand in one row along the slice's north edge, which faces
+the band. They are mirrored in pairs so that each pair's pins share one
+channel, and the row is 8 x 16.72 = 134 um long. The header buffer, the ALUs
+and the output buffer fill the part south of the macros, about 119 um deep.
+The macros block M1 to M4 only, so the north-edge pins route over them on M5.
+
+Slices 2 and 3 are mirrored about the x axis (MX), so their north edge also
+faces the band. Slices 0 and 1 are placed R0.
+
+Top
+~~~
+
+* The outline is a rectangle 1.5 times as tall as wide, about 350 x 525 um.
+  It is fixed at RTL freeze.
+* Its height holds two slices and the band, 2 x 203 + 119 = 525 um.
+* The band is about 350 x 120 um. It holds key select, hash, the two
+  ``fakeregfile_64x64`` context macros (8.36 x 28 um each) and dispatch at
+  the west end, the eight ``fakeram7_256x256`` action banks (33.25 x 84 um
+  each, 8 x 33.25 = 266 um in a row, pairs mirrored) with fetch and config
+  in the middle, and output control at the east end.
+* The top's own cells are about 38,000 (an estimate), about 5,400 um2 at the
+  slice's cell density, and the band holds 8 x 33.25 x 84 + 2 x 8.36 x 28 =
+  22,812 um2 of macros.
+* Slices 1 and 3 get their header bits over slices 0 and 2 on M6, and slices
+  0 and 2 send theirs out over slices 1 and 3. Repeaters stand in the
+  channels between slices, which are at most 12 um wide.
+* The edge strips hold the port buffers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - top
+     - west
+     - ``in_valid``, ``in_ready``, ``in_header``, ``in_tenant``
+   * - top
+     - east
+     - ``out_valid``, ``out_ready``, ``out_header``, ``out_tenant``
+   * - top
+     - south-west corner
+     - ``clk``, ``cfg_phase``, ``rst_n``
+   * - top
+     - south, under the channel between slices 0 and 1
+     - ``s_axi_*``, ``cfg_rst_n``
+   * - top
+     - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - slice
+     - west
+     - ``hdr_in_data``, ``hdr_in_enable``, ``hdr_in_write``
+   * - slice
+     - east
+     - ``hdr_out_data``, ``out_ready``
+   * - slice
+     - north
+     - ``key_*``, ``probe_*``, ``hit_*``, ``act_*``, ``clk``, ``rst_n``,
+       ``scan_*``
+
+The slice's north edge carries 920 signal pins on 166 um, one every 0.18 um,
+which is one pin in about four M5 tracks (48 nm pitch). Its west and east
+edges carry 514 and 513 pins on 203 um.
+
+Layers
+~~~~~~
+
+* The slices route on M1 to M5.
+* The top routes on M1 to M7, and uses M6 and M7 over the slices.
+* M8 and M9 carry power only.
+
+Clock tree
+----------
+
+* Insertion delay is at most 650 ps for ``clk`` and 765 ps for ``cfg_clk``.
+  The config tree starts behind the divider register and the clock mux.
+* Skew is at most 120 ps over all sinks of a clock at both levels, measured
+  flat.
+* The trunk runs from the pin up the west strip to the band and along it.
+  The slice taps are on the slices' north edges.
+* The top delivers each slice tap about one slice insertion (about 200 ps,
+  an estimate) ahead of its own registers, so that slice and top registers
+  see the same mean arrival and the port budgets hold.
+* Macro clock pins hang on the register tree.
+* Flops and clock buffers are LVT. SLVT is used only where repair needs it,
+  at most 25% of the cells of each level.
+
+Power
+-----
+
+The slice grid ends in M5 straps, which are its supply pins. The top joins
+them with M6 and M7 straps and carries an M8 and M9 mesh fed from bumps,
+which the IR analysis models as source points.
+
+The static drops of the two levels add, because a slice cell sees the top's
+drop at the slice's supply pins and then the slice's own. We share the
+specification's 3% per rail as follows:
+
+* at most 2.0% in the top, from the bumps to every supply pin, the slices'
+  M5 pins included,
+* at most 1.0% in the slice, from its M5 supply pins to every cell and
+  macro.
+
+The macro powers are estimates, 3 mW per ``fakeram_256x128``, 5 mW per
+``fakeram7_256x256`` and 1 mW per ``fakeregfile_64x64``. A slice's macros
+then draw 8 x 3 = 24 mW and the top's 8 x 5 + 2 x 1 = 42 mW.
+
+The top grid carries the slices' current, so the top analysis must load each
+slice's M5 supply pins with that slice's full power, 4 x (cells + 24 mW) for
+the four. The sign-off command loads a hardened block with the power of its
+own run by default, which is what we use.
+
+Timing budgets
+--------------
+
+All timing is at SS (0.63 V, 100 C) with 5% OCV, 20 ps setup and 8 ps hold
+uncertainty. Hold is checked at FF (0.77 V, 0 C) as well. The macros have a
+typical-only timing model, so every macro figure is an estimate.
+
+The top port budgets, and the slice port budgets that all four instances use
+unchanged, are in the Interface note, section Port budgets. They count from
+the mean clock arrival at the registers of each level. A crossing is split
+so that the top's share plus the slice's share plus the 20 ps uncertainty
+is the 709 ps period. The slice's share is 709 - 20 - budget. The top's share
+is the budget, less the external delay where the path starts or ends at a
+top port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Path
+     - Top share (ps)
+     - Slice share (ps)
+   * - edge 0
+     - ``in_header`` port (300 ps external) to the slice's west register
+     - 180
+     - 209
+   * - edge 1
+     - slice west register to the top's key register
+     - 330
+     - 359
+   * - edge 4
+     - top probe register to the slice's probe register
+     - 400
+     - 289
+   * - edge 7
+     - slice per-way match to the top's hit register
+     - 420
+     - 269
+   * - edge 10
+     - top action data register to the slice's action register
+     - 450
+     - 239
+   * - output
+     - slice select flop to the ``out_header`` port (300 ps external)
+     - 160
+     - 229
+   * - ``out_ready``
+     - ``out_ready`` port (355 ps external) to the slice's select flops
+     - 145
+     - 189
+
+Flat timing with extracted parasitics of both levels, at SS and FF, is the
+final check of every crossing.
