@@ -18,7 +18,7 @@ package mau_pkg;
   localparam int CONTEXT_BITS = 64;
 
   // Writable containers per slice, local containers 0 to WRITABLE-1
-  localparam int WRITABLE = 12;
+  localparam int WRITABLE = 14;
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C1_1DB7;
   localparam logic [31:0] BLOCK_ID = 32'h4D41_5531;
