@@ -1,0 +1,19 @@
+# TOOLS
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Versions go into every stage's hash, so a new tool reruns the stage.
+TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT_DIR,SDC,MACRO_LIBS,MACRO_LEFS,BLACKBOXES)
+synthesize = \
+  DESIGN='$(1)' OUT_DIR='$(2)' SDC_FILE='$(3)' \
+  LIB_FILES='$(SYNTH_LIBS)' MACRO_LIB_FILES='$(4)' \
+  TECH_LEF='$(TECH_LEF)' LEF_FILES='$(CELL_LEFS) $(5)' RC_FILE='$(RC_FILE)' \
+  RTL_FILES='$(RTL_FILES)' BLACKBOXES='$(6)' SIGNOFF_DIR='$(SIGNOFF_DIR)' \
+  THREADS='$(THREADS)' \
+  $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -n 30 $(2)/synth.log; exit 1; }
