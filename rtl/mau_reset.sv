@@ -30,8 +30,21 @@ module mau_reset (
   end
 
   // Test mode drives every reset from its pin, so shift never resets a flop.
-  assign core_rst_n = test_mode ? rst_n : core_hold;
-  assign slice_rst_n = test_mode ? {4{rst_n}} : slice_hold;
+  mau_test_mux u_core_mux (
+    .function_in (core_hold),
+    .test_in     (rst_n),
+    .test_mode   (test_mode),
+    .data_out    (core_rst_n)
+  );
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_mux
+    mau_test_mux u_slice_mux (
+      .function_in (slice_hold[slice]),
+      .test_in     (rst_n),
+      .test_mode   (test_mode),
+      .data_out    (slice_rst_n[slice])
+    );
+  end
 
   // CONFIG RESET
   mau_sync u_config_sync (
@@ -40,6 +53,11 @@ module mau_reset (
     .data_out (config_synchronized)
   );
 
-  assign config_rst_n = test_mode ? cfg_rst_n : config_synchronized;
+  mau_test_mux u_config_mux (
+    .function_in (config_synchronized),
+    .test_in     (cfg_rst_n),
+    .test_mode   (test_mode),
+    .data_out    (config_rst_n)
+  );
 
 endmodule
