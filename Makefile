@@ -1,0 +1,49 @@
+include flow/settings.mk
+include tools/tools.mk
+-include flow/layout.mk
+
+BUILD := build
+SIGNOFF_DIR := /opt/signoff
+SHELL := /bin/bash
+
+RTL_FILES := rtl/mau_pkg.sv $(filter-out rtl/mau_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_DIR := $(BUILD)/mau_slice
+TOP_DIR := $(BUILD)/mau
+
+.PHONY: synth synth-slice synth-top FORCE
+FORCE:
+
+# STAMPS
+# A stage reruns when the hash of its input files and settings changes,
+# whatever the files' dates. $(call stamp,FILES,SETTINGS) rewrites the
+# target only when that hash differs from the one it holds.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; printf '%s\n' '$(TOOL_VERSIONS)' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_FILES := $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.mk \
+  $(SYNTH_LIBS) $(SIGNOFF_DIR)/sdc.tcl
+
+synth: synth-slice synth-top
+synth-slice: $(SLICE_DIR)/1_synth.v
+synth-top: $(TOP_DIR)/1_synth.v
+
+SLICE_SDC := constraints/mau_slice_flow.sdc constraints/mau_slice_view.sdc constraints/mau_slice_budgets.sdc
+
+$(SLICE_DIR)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_FILES) $(SLICE_SDC) $(SLICE_MACRO_LIBS),$(CELL_LEFS) $(SLICE_MACRO_LEFS))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.hash
+	$(call synthesize,mau_slice,$(SLICE_DIR),constraints/mau_slice_flow.sdc,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LEFS),)
+
+# The top takes the slices as black boxes.
+TOP_SDC := constraints/mau_flow.sdc constraints/mau_budgets.sdc
+
+$(TOP_DIR)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_FILES) $(TOP_SDC) $(TOP_MACRO_LIBS),$(CELL_LEFS) $(TOP_MACRO_LEFS))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
+	$(call synthesize,mau,$(TOP_DIR),constraints/mau_flow.sdc,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),mau_slice)

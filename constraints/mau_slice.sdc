@@ -1,0 +1,5 @@
+# CASE ANALYSIS
+# Functional operation, scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/mau_slice_flow.sdc

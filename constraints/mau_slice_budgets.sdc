@@ -1,0 +1,59 @@
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The match macro has a typical view only, so its delays carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# LOADS
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Header in, edge 0
+set_input_delay {*}$outside -max 480 [get_ports hdr_in_data*]
+set_input_delay {*}$outside -min 0 [get_ports hdr_in_data*]
+
+# Top registers to clock gates and the key select register
+set control_inputs [get_ports {hdr_in_enable hdr_in_write rst_n act_slice* key_sel* key_write}]
+set_input_delay {*}$outside -max 300 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# Key candidates, edge 1
+set_output_delay {*}$outside -max 330 [get_ports key_cand*]
+set_output_delay {*}$outside -min 0 [get_ports key_cand*]
+
+# Probe, edge 4
+set_input_delay {*}$outside -max 400 [get_ports probe_*]
+set_input_delay {*}$outside -min 0 [get_ports probe_*]
+
+# Hit, edge 7
+set_output_delay {*}$outside -max 420 [get_ports hit_*]
+set_output_delay {*}$outside -min 0 [get_ports hit_*]
+
+# Action words, edge 10
+set action_inputs [get_ports {act_valid act_hit* act_word0* act_word1*}]
+set_input_delay {*}$outside -max 450 $action_inputs
+set_input_delay {*}$outside -min 0 $action_inputs
+
+# Header out
+set_output_delay {*}$outside -max 460 [get_ports hdr_out_data*]
+set_output_delay {*}$outside -min 0 [get_ports hdr_out_data*]
+set_input_delay {*}$outside -max 500 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# Scan
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan_en is timed only where the flow leaves it free. It changes at shift
+# speed, so its buffer tree gets the whole cycle.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -1,0 +1,63 @@
+include = "signoff/mau.limits.toml"
+design = "designs/mau.json"
+
+[files]
+synth = "build/mau/1_synth.v"
+def = "build/mau/6_final.def"
+gds = "build/mau/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/macros/fakeram7_256x256.sv"]
+
+# The kit's model of this register file has other ports than its views.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "mau_slice"
+lef = "build/mau_slice/mau_slice.lef"
+gds = "build/mau_slice/6_final.gds"
+lib = { slow = "build/mau_slice/mau_slice_ss.lib", fast = "build/mau_slice/mau_slice_ff.lib", typical = "build/mau_slice/mau_slice_tt.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mau.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mau_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin goes only to its own two-register synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode both reset pins drive their domains' resets directly, and are held during shift"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is tied for the whole of a test or of functional operation"
+
+# TOP PORT BUDGETS BEYOND THE SPECIFICATION'S TABLE
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+input_ns = [0.0, 0.300]
