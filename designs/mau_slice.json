@@ -55,11 +55,12 @@
       "+test=back_to_back",
       "+test=collisions",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=slots",
       "+test=limits",
-      "+test=registers",
-      "+test=reset_traffic",
-      "+test=reset_sweep"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

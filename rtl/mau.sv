@@ -217,14 +217,17 @@ module mau (
 
   // SLOT STATUS
   // Busy is kept on the core side and cleared only when the memory write is
-  // done or a core reset drops the slot, which also marks the error.
+  // done or a core reset drops the slot. Only a dropped slot marks the
+  // error, because the config side can still be about to answer a slot
+  // that completed just before the reset.
   assign slot_complete = (slot0 & ~slot_entry & ~slot_action) | entry_done | action_done;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       slot_busy <= 1'b0;
       slot_acknowledge <= 1'b0;
-      slot_error <= 1'b1;
+      if (slot_busy & ~slot_complete)
+        slot_error <= 1'b1;
     end
     else begin
       if (slot_turn_next) begin

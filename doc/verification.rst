@@ -1,0 +1,174 @@
+Verification
+============
+
+The stage is verified by one self-checking testbench, ``mau_tb`` in
+``tb/mau_tb.sv``, written from the interface note and the plan. It drives
+``mau`` through its ports only and compares everything that comes out against
+a reference model (``tb/mau_model.sv``). The file list is ``tb/mau_tb.f``.
+
+Reference model
+---------------
+
+The model holds key select, seeds, contexts, entries and action words as the
+commands have written them, and computes the result of each header when it is
+accepted: CRC-32 hash, remap with its 12-bit carries and limits, four-way
+match with the lowest way winning, action fetch and the instruction
+priorities. A command changes the model at the edge of its write slot, so
+headers taken before the slot see the old contents and headers taken after it
+see the new.
+
+A timing model follows each header and slot through dispatch, fetch and the
+output buffer. Dispatch and fetch are in-order servers that a colliding
+header holds for two cycles, and the output buffer is the two-head structure
+of the interface note with its eight credits. It is driven by the edges at
+which the stage really took headers and by ``out_ready``.
+
+What is checked
+---------------
+
+In every cycle after the core reset has acted:
+
+* ``out_valid`` equals the model's head valid bit. A header may come out
+  later than the model's earliest time if a collision or stall happened
+  during its passage or in the 16 cycles before it was taken, because the plan leaves the queues' credit timing
+  open there, but never earlier and never out of order.
+* Every header handed on matches the model in all 2,048 bits and the tenant.
+* ``out_valid``, ``out_header`` and ``out_tenant`` hold while ``out_ready`` is
+  0 (assertion), and ``in_ready``, ``out_valid`` and ``out_tenant`` change only
+  at clk edges.
+* ``in_ready`` is 1 unless a command slot, a collision or a stall explains it,
+  and each command takes exactly one cycle of ``in_ready``.
+* The dispatch queue never holds more than 8 headers and the header buffers
+  more than 16.
+* ``in_ready`` and ``out_valid`` are 0 from the fifth edge after ``rst_n``
+  falls to the third edge after it rises, and ``in_ready`` is 1 at the fifth.
+* No AXI ready or valid output is high while the config side is in reset.
+* Every AXI response: ``bresp`` and ``rresp`` exactly, read data under a mask
+  that leaves out only the ``STATUS`` bits in flux, ``bvalid`` and ``rvalid``
+  held until taken. A command response must come after the model's memory
+  write, and a ``COMMAND`` write must not be taken while an earlier command
+  is busy.
+* The counters exactly, read when the stage is idle.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``, ``+seed=N`` changes its random
+choices and ``+trace`` prints the ports every cycle. The random start state
+is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - 8 tenants, each with its two tables in different slices, every header
+       hits both tables with random action banks, ``out_ready`` 1. Prints
+       ``FIGURE headers_per_kcycle`` (over 5,000 headers after a warm-up of 500),
+       ``FIGURE latency_cycles`` (largest latency of a header that met no
+       collision and no queue) and the window as ``workload_start_ns`` and
+       ``workload_end_ns``; fails below 850 or above 14.
+     - Review 1 and 7, throughput and latency requirements
+   * - ``back_to_back``
+     - 2,000 headers chosen by the model to have no collision, mixed hits,
+       plain misses, a disabled table and row forced misses. Must take exactly
+       one header a cycle, with latency 13.
+     - Review 1
+   * - ``collisions``
+     - Both tables in one slice and every action word in bank 0, so most
+       headers collide on both. ``out_ready`` 1, then random. ``COLLISIONS``
+       read back.
+     - Where requests meet (probes, fetches)
+   * - ``backpressure``
+     - Random ``in_valid`` and ``out_ready`` every cycle, rounds of full
+       stall that fill every buffer, mixed slices.
+     - Review 8 (function), output buffer
+   * - ``slots``
+     - Commands of every target in mid-traffic, twelve commands posted back
+       to back with no wait for responses, key select and seeds changed under
+       traffic, then entry and action slots swept so that one lands right
+       after a header whose probes collide in the slot's slice and whose
+       fetches collide in the slot's bank. The run fails if neither case is
+       reached. Every flow is looked up afterwards.
+     - Review 3 (staging), review 4
+   * - ``limits``
+     - Rows 2046 and 2047 with carries beyond, a whole-space mask with a small
+       limit, a single row at 2047, limits inside the mask, action words at
+       2047 and carries beyond (base 1,984, index 100), a disabled table.
+       Counters read back.
+     - Review 2
+   * - ``registers``
+     - ``ID`` at all four byte offsets, staging words under every strobe,
+       unmapped and read-only addresses, a read taken beside a write of the
+       same register, targets 6 and 7 (SLVERR), counters through a config
+       reset (kept) and a core reset (cleared), a ``COMMAND`` during a long
+       core reset (SLVERR, no slot) and ``STATUS`` there. Starts with each
+       reset alone, config first.
+     - Register map, resets
+   * - ``reset_traffic``
+     - Each reset alone and both together at 8 cycles in mid-traffic, a
+       header offered through the core reset and an AXI read right after the
+       config reset. Core resets at several points of a slot. A config reset
+       while an action slot is held behind a stalled output: no response,
+       ``STATUS`` busy, and the next command waits until the slot is done.
+       Starts with each reset alone, core first. No reprogramming after the
+       resets.
+     - Resets requirement, review 3
+   * - ``reset_sweep``
+     - Core, config and both resets of 8 cycles started at each of 14 cycles
+       after a ``COMMAND`` is taken, covering its transfer to the core side,
+       the slot and the response. Each result is read back through a lookup,
+       and every flow after each sweep.
+     - Review 3 and 6, resets requirement
+
+The sign-off list of runs is::
+
+    +test=workload
+    +test=back_to_back
+    +test=collisions
+    +test=backpressure
+    +test=backpressure +seed=2
+    +test=slots
+    +test=limits
+    +test=registers +verilator+rand+reset+2 +verilator+seed+3
+    +test=reset_traffic +verilator+rand+reset+2 +verilator+seed+9
+    +test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5
+
+The ten runs take about 3 s together in Verilator.
+
+Reading of the interface note
+-----------------------------
+
+Where the note leaves a choice, the bench takes the following:
+
+* A slot holds each in-order server up to its own write for one cycle. A key
+  select, seed or context slot holds neither dispatch nor fetch, an entry slot
+  holds dispatch and an action slot holds both. A slot needs no output credit.
+* A header with both a probe and a bank collision loses two cycles and counts
+  two in ``COLLISIONS``.
+* The staging words go with a command as they stand when its ``COMMAND``
+  write is taken.
+* The core enters reset at the fourth edge after ``rst_n`` falls. A slot whose
+  memory write falls within two edges of that may be answered either way, but
+  the response must agree with what a later lookup finds.
+* A write to a read-only register is ignored and answered OKAY, as for an
+  unmapped address. ``COMMAND`` reads back the last value written, refused
+  commands included.
+* ``STATUS`` busy stays 1 after a config reset while an issued slot is still
+  in flight.
+
+Not tested
+----------
+
+* Counter wrap at 2^32.
+* ``COMMAND`` writes with partial strobes.
+* Scan shift, ``scan_en`` and ``test_mode`` (held at 0), which the scan
+  shift simulation covers.
+* Reset pulses shorter than 8 cycles, and reset edges other than at the
+  falling clk edge.
+* Exact ``out_valid`` timing while the queues are backed up, beyond the
+  order and earliest-time checks above.
+* The AXI side with more than one write or read outstanding from the master
+  at once, beyond posted writes.
