@@ -9,7 +9,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # LOADS
+# Header out bits cross slices 1 and 3 on M6 before the top can buffer
+# them, so the slice drives them as a long wire.
 set_load 4 [all_outputs]
+set_load 40 [get_ports hdr_out_data*]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
@@ -44,7 +47,7 @@ set_input_delay {*}$outside -min 0 $action_inputs
 # Header out
 set_output_delay {*}$outside -max 460 [get_ports hdr_out_data*]
 set_output_delay {*}$outside -min 0 [get_ports hdr_out_data*]
-set_input_delay {*}$outside -max 500 [get_ports out_ready]
+set_input_delay {*}$outside -max 540 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # Scan

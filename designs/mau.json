@@ -49,8 +49,8 @@
   "bench": {
     "top": "mau_tb",
     "files": [
-      "tb/mau_bench_pkg.sv",
       "tb/mau_model.sv",
+      "tb/mau_bench_pkg.sv",
       "tb/mau_tb.sv"
     ],
     "inc": [],

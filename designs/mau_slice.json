@@ -42,8 +42,8 @@
       "rtl/mau_sram_256x256.sv",
       "rtl/mau_sync.sv",
       "rtl/mau_test_mux.sv",
-      "tb/mau_bench_pkg.sv",
       "tb/mau_model.sv",
+      "tb/mau_bench_pkg.sv",
       "tb/mau_tb.sv"
     ],
     "inc": [],

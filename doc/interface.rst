@@ -256,7 +256,7 @@ Instruction (64 bits, four to an action word, slot i in bits ``64i+63:64i``)
      - immediate
 
 A container is writable when its local number (destination bits 3:0) is
-below ``WRITABLE``, which is 12.
+below ``WRITABLE``, which is 14 (see the specification, section on the sizing parameter).
 
 .. list-table::
    :header-rows: 1
@@ -765,9 +765,9 @@ logic. Hold budgets are 0 ps on every port.
      - 229
    * - ``out_ready``
      - top port to select flops
-     - 500
+     - 540
      - 
-     - 189
+     - 149
 
 The slice share is the period less the budget and the 20 ps setup
 uncertainty. The top's share of each crossing is the budget less its own

@@ -52,9 +52,9 @@ owns containers 16k to 16k+15 and global rows 512k to 512k+511.
      - Function
    * - key select
      - slice, top
-     - Each slice picks a candidate for each of the six key containers out of
-       its own 16. The top takes the candidate of the slice that owns the
-       container.
+     - Each slice keeps its own copy of the key select and picks a candidate
+       for each of the six key containers out of its own 16. The top takes
+       the candidate of the slice that owns the container.
    * - hash
      - top
      - CRC-32 of each 96-bit key, seeded per table. Bits 10:0 index rows.

@@ -28,7 +28,6 @@ module mau_out_buffer #(
   logic [3:0]       count;
 
   logic             selected_valid;
-  logic             transfer;
   logic             target;
   logic             target_free;
   logic             fifo_empty;
@@ -41,7 +40,6 @@ module mau_out_buffer #(
 
   // CONTROL
   assign selected_valid = select[0] ? head_valid1 : head_valid0;
-  assign transfer = out_ready & selected_valid;
 
   // The load target and the FIFO moves use registered state only, so
   // out_ready never reaches a head or FIFO clock gate.
@@ -54,36 +52,41 @@ module mau_out_buffer #(
   assign credit_return = load;
 
   // SELECT COPIES
+  // out_ready arrives late, so it only picks between next states formed
+  // from registered state, and the reset is folded into both of them.
   for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
     logic select_flop;
+    logic select_hold;
+    logic select_toggle;
+
+    assign select_hold = rst_n & select_flop;
+    assign select_toggle = rst_n & (select_flop ^ selected_valid);
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        select_flop <= 1'b0;
-      else
-        select_flop <= select_flop ^ transfer;
+      select_flop <= out_ready ? select_toggle : select_hold;
     end
 
     assign select[copy] = select_flop;
   end
 
   // HEAD VALID BITS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid0 <= 1'b0;
-      head_valid1 <= 1'b0;
-    end
-    else begin
-      if (load & ~target)
-        head_valid0 <= 1'b1;
-      else if (transfer & ~select[0])
-        head_valid0 <= 1'b0;
+  logic set_valid0;
+  logic set_valid1;
+  logic hold_valid0;
+  logic hold_valid1;
+  logic ready_valid0;
+  logic ready_valid1;
 
-      if (load & target)
-        head_valid1 <= 1'b1;
-      else if (transfer & select[0])
-        head_valid1 <= 1'b0;
-    end
+  assign set_valid0 = load & ~target;
+  assign set_valid1 = load & target;
+  assign hold_valid0 = rst_n & (set_valid0 | head_valid0);
+  assign hold_valid1 = rst_n & (set_valid1 | head_valid1);
+  assign ready_valid0 = rst_n & (set_valid0 | (head_valid0 & select[0]));
+  assign ready_valid1 = rst_n & (set_valid1 | (head_valid1 & ~select[0]));
+
+  always_ff @(posedge clk) begin
+    head_valid0 <= out_ready ? ready_valid0 : hold_valid0;
+    head_valid1 <= out_ready ? ready_valid1 : hold_valid1;
   end
 
   // FIFO POINTERS

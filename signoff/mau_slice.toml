@@ -79,4 +79,4 @@ output_ns = [0.0, 0.460]
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.540]

@@ -1,0 +1,59 @@
+set threshold_flavors {LVT SLVT}
+
+# MACROS
+set slice_dir [file dirname $build_dir]/mau_slice
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_256x256.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef \
+  $slice_dir/mau_slice.lef]
+set macro_libs [dict create \
+  SS [list $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib $slice_dir/mau_slice_ss.lib] \
+  FF [list $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib $slice_dir/mau_slice_ff.lib] \
+  TT [list $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib $slice_dir/mau_slice_tt.lib]]
+
+# FLOORPLAN
+set aspect_ratio 1.5        ;# height over width
+set core_margin 1.08
+set row_height 0.27
+set slice_master mau_slice
+set slice_channel 11.95     ;# at most 12 between slices, less what snapping onto tracks adds
+set strip_width 16.2        ;# port buffers beside the slices; rows under 14 um would get no taps
+set bank_macro fakeram7_256x256
+set context_macro fakeregfile_64x64
+set bank_pin_channel 6.0    ;# M6 leaves the channel over the banks
+set bank_back_gap 1.0
+set bank_middle_gap 16.2    ;# fetch and config between banks 3 and 4
+set context_offset 16.2     ;# west die side to the context macros
+set context_gap 4.32
+set dispatch_width 16.2     ;# key, hash, remap and dispatch east of the contexts
+set macro_halo_x 1.0
+set macro_halo_y 2.16
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set short_row 14.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set signal_wire_layer M6
+
+# POWER
+set supply_pin_layer M9
+set strap_width 0.12
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+
+# SCAN
+set scan_chains 16
+set scan_band_rows 10
+# The config clock divider register stays off the chains.
+set scan_exclude {*u_clock_divider*}
+set scan_no_tail {*first_stage*}
