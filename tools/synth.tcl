@@ -19,6 +19,7 @@ set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQNx2_* DFFHQNx3_* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF*
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  FAx1_*
 }
 
 # SOURCES
@@ -43,6 +44,11 @@ read_sdc -read_dir $env(SIGNOFF_DIR) $env(SDC_FILE)
 # Port budgets count from the mean clock arrival at the registers, so the
 # clocks are taken as ideal here.
 set_clock_latency 0 [all_clocks]
+
+# Synthesis times wires by fan-out alone, and placement found the remap
+# adders built as ripple chains that it took to meet. A further 60 ps of
+# setup uncertainty here makes it build them for speed.
+set_clock_uncertainty -setup 80 [all_clocks]
 
 # SYNTHESIS
 synthesize -stages $out_dir/synth_stages

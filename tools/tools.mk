@@ -4,6 +4,9 @@ LAYOUT := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
+# A layout stage: the script runs in batch and exits.
+LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(THREADS)
+
 # Versions go into every stage's hash, so a new tool reruns the stage.
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
 
@@ -17,3 +20,6 @@ synthesize = \
   THREADS='$(THREADS)' \
   $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 30 $(2)/synth.log; exit 1; }
+
+# EQUIVALENCE
+include tools/equivalence.mk
