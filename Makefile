@@ -4,6 +4,7 @@ include tools/tools.mk
 
 BUILD := build
 SIGNOFF_DIR := /opt/signoff
+BENCH_CHECKS := lock,design,bench,mutants
 SHELL := /bin/bash
 
 RTL_FILES := rtl/mau_pkg.sv $(filter-out rtl/mau_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -47,3 +48,37 @@ $(TOP_DIR)/synth.hash: FORCE
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 	$(call synthesize,mau,$(TOP_DIR),constraints/mau_flow.sdc,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),mau_slice)
+
+# TEST
+# The checks of every landing, in order. tests/run.sh runs each and
+# counts them.
+SIGNOFF_OUT := $(BUILD)/signoff-ci
+TEST_STEPS := check-tools bench-top bench-slice flow flow-check early equivalence
+
+.PHONY: test test-steps check-tools bench-top bench-slice flow flow-check early
+test:
+	tests/run.sh
+
+test-steps:
+	@echo $(TEST_STEPS)
+
+check-tools:
+	@for command in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) signoff verilator openroad; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+
+bench-top:
+	signoff run signoff/mau.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/mau
+
+bench-slice:
+	signoff run signoff/mau_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mau_slice
+
+flow: synth layout abstract-slice check-floorplan
+
+flow-check: $(SLICE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
+	DESIGN=mau_slice $(LAYOUT_RUN) tests/check_flow.tcl
+	DESIGN=mau $(LAYOUT_RUN) tests/check_flow.tcl
+
+early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
+	signoff run signoff/mau_slice.toml --early $(SLICE_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau_slice.early
+	signoff run signoff/mau.toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau.early

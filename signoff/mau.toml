@@ -61,3 +61,28 @@ reason = "test_mode is tied for the whole of a test or of functional operation"
 name = "cfg_phase"
 modes = ["func"]
 input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.100]
+
+# SCAN SHIFT
+# At 4 ns every port keeps at least 100 ps; the SDC gives each its
+# functional budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -32,6 +32,16 @@ modes = ["func"]
 input_ns = [0.0, 0.480]
 
 [[timing.port]]
+name = "key_write"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
 name = "hdr_in_enable"
 modes = ["func"]
 input_ns = [0.0, 0.300]
@@ -80,3 +90,35 @@ output_ns = [0.0, 0.460]
 name = "out_ready"
 modes = ["func"]
 input_ns = [0.0, 0.540]
+driver = "BUFx6f_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+# SCAN SHIFT
+# At 4 ns every port keeps at least 100 ps; the SDC gives each its
+# functional budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# DRIVERS AND LOADS
+# The top drives the slice's inputs from repeaters; header out bits run
+# across the next slice before the top buffers them.
+[[timing.port]]
+name = "hdr_out_data*"
+load_ff = 40
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
