@@ -105,6 +105,30 @@ containers 0 to ``WRITABLE``-1. It is planned at 12 and may be set from 6 to
 slice and nothing else, so the throughput does not depend on it. The slice
 estimate of 70,000 cells is for 12.
 
+Trial synthesis gave far fewer cells than the estimate, and each writable
+container costs about 1,060 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WRITABLE``
+     - Slice cells
+     - Registers
+   * - 6
+     - 39,879
+     - 16,067
+   * - 12
+     - 46,223
+     - 16,523
+   * - 14
+     - 48,353
+     - 16,675
+
+Reaching 70,000 cells would take about 34 writable containers, beyond the
+range and beyond the slice's 16 containers, so ``WRITABLE`` is set to 14,
+the value nearest the estimate. The top synthesizes to about 15,500 cells
+against the estimated 38,000. No logic is added to reach either estimate.
+
 Formats
 -------
 
@@ -503,6 +527,17 @@ Top
   channels between slices, which are at most 12 um wide.
 * The edge strips hold the port buffers.
 
+Trial layout
+~~~~~~~~~~~~
+
+The first layouts at full size gave a slice of 172.96 x 200.88 um. Its
+width is set by the macro row (134 um) with its pin channels and halos,
+and its height by 63% utilization. The top then comes to 392.47 x 588.60
+um, exactly 1.5 times as tall as wide, with 12 um channels between the
+slices, 16.2 um edge strips and a band 184.7 um tall. Both are larger than
+the plan's 350 x 525 um because the slice is wider than 166 um. The outline
+is fixed at RTL freeze.
+
 Pins
 ~~~~
 
@@ -513,30 +548,38 @@ Pins
      - Edge
      - Pins
    * - top
-     - west
-     - ``in_valid``, ``in_ready``, ``in_header``, ``in_tenant``
+     - west, beside each row of slices
+     - ``in_header`` (containers 0 to 31 beside the south row)
    * - top
-     - east
-     - ``out_valid``, ``out_ready``, ``out_header``, ``out_tenant``
+     - west, beside the band
+     - ``in_valid``, ``in_ready``, ``in_tenant``, ``cfg_phase``, ``rst_n``,
+       ``cfg_rst_n``, ``test_mode``, ``scan_*``
+   * - top
+     - east, beside each row of slices
+     - ``out_header``
+   * - top
+     - east, beside the band
+     - ``out_valid``, ``out_ready``, ``out_tenant``
    * - top
      - south-west corner
-     - ``clk``, ``cfg_phase``, ``rst_n``
+     - ``clk``
    * - top
      - south, under the channel between slices 0 and 1
-     - ``s_axi_*``, ``cfg_rst_n``
-   * - top
-     - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``s_axi_*``
    * - slice
      - west
      - ``hdr_in_data``, ``hdr_in_enable``, ``hdr_in_write``
    * - slice
      - east
-     - ``hdr_out_data``, ``out_ready``
+     - ``hdr_out_data``
    * - slice
      - north
      - ``key_*``, ``probe_*``, ``hit_*``, ``act_*``, ``clk``, ``rst_n``,
-       ``scan_*``
+       ``scan_*``, and ``out_ready`` at the east corner
+
+``out_ready`` enters the slice on the band side because the top's share of
+that crossing runs along the band to slices 0 and 2, and is the longer
+part.
 
 The slice's north edge carries 920 signal pins on 166 um, one every 0.18 um,
 which is one pin in about four M5 tracks (48 nm pitch). Its west and east

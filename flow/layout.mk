@@ -7,7 +7,7 @@ LAYOUT_COMMON := flow/setup.tcl flow/$$*.tcl tools/tools.mk
 layout = DESIGN=$(1) $(LAYOUT_RUN) $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
-.PHONY: layout layout-slice layout-top abstract-slice pictures check-floorplan
+.PHONY: layout layout-slice layout-top abstract-slice pictures check-floorplan readme-picture
 .PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_scan.odb $(LAYOUT_BUILD)/%/3_pdn.odb $(LAYOUT_BUILD)/%/4_place.odb
 .SECONDEXPANSION:
 
@@ -59,3 +59,7 @@ $(LAYOUT_BUILD)/mau_placed.png: $(LAYOUT_BUILD)/mau/4_place.def $(LAYOUT_BUILD)/
 check-floorplan: $(LAYOUT_BUILD)/mau_slice/4_place.odb $(LAYOUT_BUILD)/mau/4_place.odb
 	DESIGN=mau_slice $(LAYOUT_RUN) tests/check_floorplan.tcl
 	DESIGN=mau $(LAYOUT_RUN) tests/check_floorplan.tcl
+
+# The README's picture: the top and the slice, placed, side by side.
+readme-picture: pictures
+	convert \( $(LAYOUT_BUILD)/mau_placed.png -resize x420 \) \( $(LAYOUT_BUILD)/mau_slice_placed.png -resize x420 \) +append -strip doc/images/placed.png

@@ -83,8 +83,9 @@ if {[info exists signal_wire_layer]} {
   set_wire_rc -signal -layer $signal_wire_layer
 }
 estimate_parasitics -placement
+# The kit's Liberty gives times in ps.
 set worst [sta::worst_slack -max]
-set worst_ps [format %.1f [expr {$worst * 1e12}]]
+set worst_ps [format %.1f $worst]
 if {$worst >= 0} {
   verdict setup 1 "worst setup slack $worst_ps ps at placement"
 } elseif {[listed setup]} {

@@ -1,0 +1,156 @@
+Runs
+====
+
+Every run below is a full-size layout through placement at the SS corner
+(0.63 V, 100 C) with 5% OCV and 20 ps of setup uncertainty, with ideal
+clocks and placement parasitics. No run has reached the clock tree, so hold,
+routing overflow after detailed routing and DRC are not measured yet. The
+overflow column gives the global route that each placement runs for
+congestion. Area is the design area that the placer reports (cells, taps and
+macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - slice
+     - placement
+     - -315.3
+     - -85.7
+     - not run
+     - 20% of gcells over capacity, peak 539%
+     - not run
+     - 21,443
+     - :doc:`p1_first_placement`
+   * - P2
+     - slice
+     - placement
+     - -38.3
+     - -1.27
+     - not run
+     - 11%, peak 170%
+     - not run
+     - 21,646
+     - :doc:`p2_p7_placement_closure`
+   * - P2
+     - top
+     - placement
+     - -167.4
+     - -25.6
+     - not run
+     - none reported
+     - not run
+     - 167,161
+     - :doc:`p2_p7_placement_closure`
+   * - P3
+     - slice
+     - placement
+     - -99.5
+     - -32.1
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P3
+     - top
+     - placement
+     - -153.9
+     - -31.9
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P4
+     - slice
+     - placement
+     - -72.6
+     - -18.3
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P4
+     - top
+     - placement
+     - -63.6
+     - -11.6
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P5
+     - slice
+     - placement
+     - -72.4
+     - -12.7
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P5
+     - top
+     - placement
+     - -130.7
+     - -30.5
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P6
+     - slice
+     - placement
+     - -21.3
+     - -0.52
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P6
+     - top
+     - placement
+     - -0.9
+     - -0.001
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`p2_p7_placement_closure`
+   * - P7
+     - slice
+     - placement
+     - -25.2
+     - -0.50
+     - not run
+     - 12%, peak 158%
+     - not run
+     - 21,782
+     - :doc:`p2_p7_placement_closure`
+   * - P7
+     - top
+     - placement
+     - -13.0
+     - -0.033
+     - not run
+     - none reported
+     - not run
+     - 167,264
+     - :doc:`p2_p7_placement_closure`
+
+Empty cells were not recorded for that run.
