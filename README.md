@@ -1,0 +1,108 @@
+# Omdurman-MAU
+
+Omdurman-MAU is one exact-match match-action stage of a multi-tenant switch
+pipeline, in ASAP7 at 1.41 GHz (709 ps). Each header (64 containers of 32
+bits and a 6-bit tenant) is looked up in two tables of its tenant, and the
+action words of the entries that hit rewrite its writable containers. The
+stage takes one header a cycle with a latency of 13 cycles. The top level
+`mau` holds key select, hash, tenant context, dispatch, the action memory
+and configuration (AXI4-Lite at half the core clock). The hardened partition
+`mau_slice` is placed four times and holds the match memories, header
+buffers, ALUs and output buffers. There are 42 SRAM macros.
+
+![Placed top (left) and slice (right)](doc/images/placed.png)
+
+The picture is made by `make readme-picture` from the placed databases.
+
+## Status
+
+The RTL and testbench are complete at full size, and both levels are laid
+out through placement. The design is **not signed off**: the clock trees,
+routing, GDS and the whole sign-off run are not done yet.
+
+Figures are from commit `f65f0fc`, with the run named in each row
+(`runs/runs.rst`).
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, setup at SS with OCV | 709 ps | slice -25.2 ps, top -13.0 ps (placement, ideal clock) | P7 |
+| Hold at SS and FF | 0 ps | not run | |
+| Throughput, sustained workload | at least 850 headers per 1,000 cycles | 896 | testbench `workload`, RTL |
+| Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back`, RTL |
+| Latency without collisions | at most 14 cycles | 13 | testbench `workload`, RTL |
+| Slice cells (estimate) | about 70,000 | 49,444 synthesized at `WRITABLE` = 14 | P7 |
+| Top cells (estimate) | about 38,000 | 15,537 synthesized | P7 |
+| SLVT share | at most 25% a level | slice 12.6%, top 11.2% (placement) | P7 |
+| Slice utilization | 63% | 64.2% | P7 |
+| Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | P7 |
+| Channels between slices | at most 12 um | 11.98 um | P7 |
+| Clock insertion delay | 650 ps clk, 765 ps cfg_clk | not run | |
+| Clock skew, flat | 120 ps | not run | |
+| Static IR drop | 1.0% slice, 2.0% top | not run | |
+| Flat timing across both levels | met at SS and FF | not run | |
+| DRC and LVS | clean | not run | |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface and design review table (`doc/`).
+- RTL of both levels at full size, one module per file (`rtl/`).
+- Reference model and self-checking testbench, ten runs, all passing on the
+  RTL in the sign-off command's bench check (`tb/`, `doc/verification.rst`).
+- Constraints by level and mode (`constraints/`).
+- Synthesis, scan flop swap, floorplan, power grid, placement with scan
+  stitching, and the slice's abstract and timing views, driven by make.
+- Equivalence of each level's placed netlist with its RTL.
+- Floorplan and flow checks, and the early sign-off run of both placed
+  databases.
+
+Open (each miss is listed in `signoff/pending` with its figure):
+
+- Setup at placement: slice -25.2 ps and top -13.0 ps, both on the
+  `out_ready` crossing.
+- Clock trees, routing, GDS, hand-off views, the whole sign-off run at both
+  levels, flat timing, IR drop, hold, and the own scripts for clock
+  insertion and skew.
+- Coverage and RTL freeze.
+- Mutant testing: the bench check in CI runs the mutants; its score is in
+  `runs/`.
+
+## Use
+
+The test command is
+
+    make test
+
+It runs the bench check at both levels, the flow at full size through
+placement, the floorplan and flow checks, the early sign-off of both placed
+databases, and equivalence, and ends with a count of passed and failed
+steps. `build/` should be a link to a folder under `/var/cache`.
+
+Other targets: `make synth`, `make layout`, `make abstract-slice`,
+`make pictures`, `make check-floorplan`, `make equivalence`.
+
+## Tools
+
+The project needs the sign-off command `signoff` (version 1.6d), which
+judges every level; only its SIGNOFF PASS counts as signed off. Synthesis,
+the router, the simulator and the equivalence checker are named, with their
+versions and the steps that each runs, in `tools/README.rst`. The flow also
+uses OpenROAD (pictures), Verilator and the ASAP7 kit with its
+OpenROAD-flow-scripts platform.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | RTL, one module per file |
+| `models/` | Behavioural models of the SRAM macros and kit cells for simulation |
+| `tb/` | Testbench and reference model |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Layout scripts by stage, and their make rules |
+| `tools/` | Tool-specific make include, synthesis script and equivalence step |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `designs/` | The design descriptions that sign-off reads |
+| `tests/` | Floorplan and flow checks, and the test runner |
+| `doc/` | Specification, interface, review, verification and integration notes |
+| `runs/` | Run table and run records |
