@@ -11,9 +11,9 @@ fix is part of the Specification.
 A row is closed when the run or check that covers it exists and passes.
 Testbench runs are named as in the Verification document. Layout checks are
 the scan shift simulation, flat timing at SS and FF, the placement slack of
-edges 3, 6 and 8, and the static IR analysis of each level. At the time of
-writing the testbench runs are written but do not yet compile, and no
-layout exists, so every row is open.
+edges 3, 6 and 8, and the static IR analysis of each level. A row whose testbench run passes on the RTL but whose layout check is not
+run yet stays open. The figures are from the bench check of the sign-off
+command on the RTL and from placement run P7.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ layout exists, so every row is open.
        section Flow control).
      - ``back_to_back`` (1.0 headers a cycle with no collisions) and the
        ``headers_per_kcycle`` figure of ``workload``
-     - open
+     - closed: 1,000 headers a kilocycle in ``back_to_back``, 896 in ``workload``
    * - 2
      - Row and action sums wrap in 11 bits. With action_base 1,984,
        action_limit 2,047 and index 100 the sum 2,084 wraps to 36 and
@@ -46,7 +46,7 @@ layout exists, so every row is open.
        offsets from the base, so the check runs beside the addition.
      - ``limits`` (directed cases at the top of both spaces, with the
        forced-miss counters read back)
-     - open
+     - closed: ``limits`` passes
    * - 3
      - With busy cleared at slot issue, the next command's staging writes
        land before the bank write 4 to 10 cycles later. A core reset between
@@ -57,7 +57,7 @@ layout exists, so every row is open.
        reset drops the slot.
      - ``slots`` (back-to-back commands with no wait) and ``reset_sweep``
        (a core reset in each cycle of a slot), each checked through lookups
-     - open
+     - closed: ``slots`` and ``reset_sweep`` pass
    * - 4
      - A header with both probes in slice 1 sends its second probe at the
        edge at which a following entry slot was to write slice 1. One of
@@ -68,7 +68,7 @@ layout exists, so every row is open.
      - ``slots`` (a slot right after a colliding header to the same slice
        and to the same bank, with the header checked against the old
        contents)
-     - open
+     - closed: ``slots`` passes, and met both cases
    * - 5
      - With ``test_mode`` 1, a chain pattern puts 0 into the slice reset
        register, which clears every resettable slice flop in mid-shift.
@@ -76,7 +76,7 @@ layout exists, so every row is open.
      - In test mode every internal reset is driven from its pin.
      - scan shift simulation through every chain, on the netlist with the
        chains stitched
-     - open
+     - open: no scan shift simulation yet
    * - 6
      - ``cfg_rst_n`` falling just before the ``clk`` edge that copies a
        slot's command leaves part of the index cleared, and another tenant's
@@ -86,7 +86,7 @@ layout exists, so every row is open.
        flop is reset synchronously by its domain's synchronized reset.
      - ``reset_sweep`` (each reset alone and both together at each cycle
        of a slot's transfer between clocks, memory contents checked after)
-     - open
+     - open: ``reset_sweep`` passes on the RTL; the crossings check of the netlist is not run yet
    * - 7
      - Counted from acceptance to hand-off the pipeline was 14 cycles, not
        13. The one-cycle ALU (16:1 operand mux, 32-bit prefix adder, result
@@ -99,7 +99,7 @@ layout exists, so every row is open.
        one spare.
      - ``latency_cycles`` figure of ``workload``, and placement slack of
        edges 3, 6 and 8
-     - open
+     - open: latency 13 in ``workload``; at placement edge 3 meets by 58.2 ps and edge 6 by 134.2 ps, and edge 8 misses by 13.0 ps
    * - 8
      - ``out_ready`` as a same-cycle enable of 2,048 head flops needs about
        170 clock-gate enables up to 440 um from the pin. With 334 ps left
@@ -112,7 +112,7 @@ layout exists, so every row is open.
      - flat timing at SS and FF of the ``out_ready`` paths, and
        ``backpressure`` (``out_ready`` random in every cycle, output checked
        header by header)
-     - open
+     - open: ``backpressure`` passes; flat timing not run (at placement the top's share meets by 0.5 ps and the slice's misses by 25.2 ps)
    * - 9
      - The top's IR analysis with only its own cells and macros leaves out
        the four slices' current, 4 x (cells + 24 mW), which its grid carries
@@ -125,7 +125,7 @@ layout exists, so every row is open.
        and 1.0% in the slice.
      - static IR analysis of the top with the slices' power, and of the
        slice
-     - open
+     - open: no IR analysis yet
    * - 10
      - With ``cfg_phase`` of unstated polarity the divider can start on the
        other ``clk`` edge. ``cfg_clk`` is then one ``clk`` cycle away from
@@ -139,7 +139,7 @@ layout exists, so every row is open.
      - every testbench run, whose AXI side runs on the testbench's fabric
        clock, ``registers`` in particular, and flat timing at SS and FF of
        ``cfg_phase`` and the AXI ports
-     - open
+     - open: every run passes with the fabric clock; flat timing not run
    * - 11
      - A config reset cleared a config-side busy flag while a slot was still
        in flight. The next command could overwrite the slot data register
@@ -152,7 +152,7 @@ layout exists, so every row is open.
        reset gives no response.
      - ``reset_traffic`` (a config reset with a slot in flight, then a new
        command) and ``reset_sweep``
-     - open
+     - closed: ``reset_traffic`` and ``reset_sweep`` pass
    * - 12
      - If a core reset cleared key select and the seeds while the memories
        kept their contents, headers after the reset would build other keys
@@ -163,4 +163,4 @@ layout exists, so every row is open.
        first header.
      - ``reset_traffic`` (lookups after each reset checked against the
        reference model, which keeps key select and seeds)
-     - open
+     - closed: ``reset_traffic`` passes

@@ -64,8 +64,11 @@ from P5 on the top estimates signal wires with M6's resistance. This is an
 estimate until the router assigns layers; routed timing will confirm or
 refute it.
 
-What remains in P7 is the ``out_ready`` crossing: -25.2 ps inside the
-slice, from the pin past the macro row to the 16 select flops, and -13.0 ps
-at the top. Both are within the 35 ps (5% of the period) aimed at for the
+What remains in P7 is -25.2 ps inside the slice on the ``out_ready``
+crossing, from the pin past the macro row to the 16 select flops, and
+-13.0 ps at the top on edge 8, from the hit registers' action base through
+the remap adder to the address pins of banks 4 to 7. The top's share of
+``out_ready`` meets by 0.5 ps. Edge 8 moves by about 50 ps from run to run
+with the synthesis and placement of the fetch logic. Both are within the 35 ps (5% of the period) aimed at for the
 trial netlist and are listed in ``signoff/pending``. The clock tree, hold,
 routing and FF timing are not run yet.

@@ -59,8 +59,8 @@ Closed:
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- Setup at placement: slice -25.2 ps and top -13.0 ps, both on the
-  `out_ready` crossing.
+- Setup at placement: slice -25.2 ps on the `out_ready` crossing, and top
+  -13.0 ps on edge 8, the action remap into the bank address pins.
 - Clock trees, routing, GDS, hand-off views, the whole sign-off run at both
   levels, flat timing, IR drop, hold, and the own scripts for clock
   insertion and skew.
