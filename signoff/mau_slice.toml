@@ -122,3 +122,13 @@ load_ff = 40
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# The slice is tested where it stands, in the top's testbench, which also
+# needs the top's memories.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.sv"]
