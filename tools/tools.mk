@@ -23,3 +23,7 @@ synthesize = \
 
 # EQUIVALENCE
 include tools/equivalence.mk
+
+# SIMULATION
+include tools/scan_shift.mk
+include tools/reset_x.mk
