@@ -53,7 +53,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 # The checks of every landing, in order. tests/run.sh runs each and
 # counts them.
 SIGNOFF_OUT := $(BUILD)/signoff-ci
-TEST_STEPS := check-tools bench-top bench-slice flow flow-check early equivalence
+TEST_STEPS := check-tools bench-top bench-slice reset-x flow flow-check early equivalence scan-shift
 
 .PHONY: test test-steps check-tools bench-top bench-slice flow flow-check early
 test:
