@@ -60,7 +60,9 @@
       "+test=limits",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=sweep",
+      "+test=test_mode +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,6 +43,10 @@ In every cycle after the core reset has acted:
 * ``in_ready`` and ``out_valid`` are 0 from the fifth edge after ``rst_n``
   falls to the third edge after it rises, and ``in_ready`` is 1 at the fifth.
 * No AXI ready or valid output is high while the config side is in reset.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1 only at a
+  config edge after one at which their valid was 1, so a ready never leads
+  its valid, also through long idle stretches. ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` never rise without a write or read taken and unanswered.
 * Every AXI response: ``bresp`` and ``rresp`` exactly, read data under a mask
   that leaves out only the ``STATUS`` bits in flux, ``bvalid`` and ``rvalid``
   held until taken. A command response must come after the model's memory
@@ -97,7 +101,9 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
      - Rows 2046 and 2047 with carries beyond, a whole-space mask with a small
        limit, a single row at 2047, limits inside the mask, action words at
        2047 and carries beyond (base 1,984, index 100), a disabled table.
-       Counters read back.
+       Action indexes of 1024 and above (1024, 1025, 1100, 1500, 1624, 2047)
+       against limits just below them, at them and above them. Counters
+       read back.
      - Review 2
    * - ``registers``
      - ``ID`` at all four byte offsets, staging words under every strobe,
@@ -122,6 +128,26 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
        the slot and the response. Each result is read back through a lookup,
        and every flow after each sweep.
      - Review 3 and 6, resets requirement
+   * - ``sweep``
+     - Key containers on local containers 14 and 15, so that every writable
+       container carries operands. Every opcode, the reserved ones included,
+       on every writable container of every slice, with B from a container
+       or an edge immediate, each under 12 operand patterns (A above, below
+       and equal to B, 0 against all ones both ways, shifts by 0, 31 and by
+       values with bits 31:5 set, carries of one). The 164 action words lie
+       in every bank at one row and at the eight rows that differ from it in
+       one address bit, and each is fetched. Entries fill all four ways of
+       eight rows in each half of every slice, way 0 first, and are then
+       rewritten while the same rows are looked up.
+     - ALU, action memory and match macro addressing
+   * - ``test_mode``
+     - ``test_mode`` set to 1 with both resets held, then traffic in every
+       slice with core resets of 8 cycles at random points and at eight
+       successive cycles. ``in_ready`` and ``out_valid`` must be 0 after the
+       first edge at which ``rst_n`` is 0, and a header must be taken at the
+       second edge after ``rst_n`` rises. Back in functional mode every flow
+       is looked up and the counters are read.
+     - Test-mode reset bypass
 
 The sign-off list of runs is::
 
@@ -135,8 +161,11 @@ The sign-off list of runs is::
     +test=registers +verilator+rand+reset+2 +verilator+seed+3
     +test=reset_traffic +verilator+rand+reset+2 +verilator+seed+9
     +test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5
+    +test=sweep
+    +test=test_mode +verilator+rand+reset+2 +verilator+seed+7
 
-The ten runs take about 3 s together in Verilator.
+The twelve runs take about 5 s of CPU time together in Verilator, and none
+takes more than 1 s.
 
 Reading of the interface note
 -----------------------------
@@ -158,17 +187,90 @@ Where the note leaves a choice, the bench takes the following:
   commands included.
 * ``STATUS`` busy stays 1 after a config reset while an issued slot is still
   in flight.
+* An AXI ready is raised only after its valid was seen, never ahead of it.
+  The note does not say whether a ready may lead its valid, which AXI4-Lite
+  allows, so the bench takes the simpler reading that a ready answers a
+  request.
+* In test mode the core registers take ``rst_n`` at the edge itself: they are
+  in reset from the first edge at which it is 0 and leave reset at the first
+  edge at which it is 1, so ``in_ready`` rises after that edge.
+* ``test_mode`` is static, so the bench changes it only while both resets
+  are held, as at a power-up in the other mode. The memories keep their
+  contents across the change.
 
 Not tested
 ----------
 
 * Counter wrap at 2^32.
 * ``COMMAND`` writes with partial strobes.
-* Scan shift, ``scan_en`` and ``test_mode`` (held at 0), which the scan
-  shift simulation covers.
+* Scan shift and ``scan_en`` (held at 0), which the scan shift simulation
+  covers.
+* AXI requests in test mode, where ``cfg_clk`` is ``clk`` and the bench's
+  master no longer runs at the config clock's rate, and ``cfg_rst_n`` in
+  test mode.
+* The high counter bits, because no run counts beyond a few thousand.
+* Whether a core reset clears the dispatch's launch records. They form a
+  four-stage shift register into which nothing is issued during reset, so
+  any reset of the minimum length empties them and no port can show the
+  difference.
 * Reset pulses shorter than 8 cycles, and reset edges other than at the
   falling clk edge.
 * Exact ``out_valid`` timing while the queues are backed up, beyond the
   order and earliest-time checks above.
 * The AXI side with more than one write or read outstanding from the master
   at once, beyond posted writes.
+
+Scan shift and reset runs
+-------------------------
+
+The stitched netlists are checked by a scan shift simulation
+(``make scan-shift``, ``tests/scan_shift/``). A script first traces every
+chain back from its ``scan_out`` port through the scan flops and any buffers
+or inverters. It fails unless each chain starts at the ``scan_in`` port of
+the same number and every scan flop lies on exactly one chain. ``SDFHx1``
+has only ``QN``, so every stage inverts, and the trace counts the inverting
+stages of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Scan flops
+     - Chain lengths
+   * - ``mau_slice``
+     - 4
+     - 16,675
+     - 4,169, and 4,168 on chain 3
+   * - ``mau``
+     - 16
+     - 72,002 with the slices
+     - 4,501, and 4,500 on chains 3, 7 and 11 and 4,490 on chain 15
+
+At the top, chain k runs through 332 top flops (322 on chain 15) and then
+through chain k mod 4 of slice k/4. The config clock divider register is the
+only register left without scan.
+
+The bench holds ``scan_en`` at 1, and at the top also ``test_mode`` at 1 with
+``cfg_phase`` held still, so the config flops shift only through the divider
+bypass. It starts from unknown registers and shifts zeros, then ones, each
+as long as the longest chain, then a random sequence twice that length, at
+4 ns a cycle. It checks that:
+
+* the first known bit reaches each ``scan_out`` after exactly the traced
+  length,
+* every later bit equals the bit shifted in that many edges before, inverted
+  where the chain has an odd number of inverting stages.
+
+Only shift is simulated. Capture through the functional logic is not.
+
+The RTL is also run from unknown registers through both resets
+(``make reset-x``, ``tests/reset_x/``). ``clk`` runs at 709 ps and
+``cfg_phase`` toggles at every rising edge, as the pipe drives it. Both reset
+pins are low from power-up for the minimum of 8 ``clk`` cycles and rise after
+a falling edge. Every other input is idle, with the valids, ``scan_en`` and
+``test_mode`` at 0 and the readies at 1. From then on for 200 cycles,
+``in_ready``, ``out_valid``, the five AXI ready and valid outputs and
+``scan_out`` are read twice a cycle and must never be X or Z. The run fails
+at once if ``in_ready`` is known before the first edge, because the check
+would then prove nothing. Data outputs are not checked there.

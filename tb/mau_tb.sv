@@ -158,6 +158,7 @@ module mau_tb;
   int core_high;
   bit core_resetting;
   bit core_started;
+  int core_reset_edges;            // edges from rst_n to the core registers
   int config_low;
   int config_high;
   bit config_resetting;
@@ -475,6 +476,11 @@ module mau_tb;
   logic hold_rvalid;
   logic [31:0] hold_rdata;
   logic [1:0] hold_rresp;
+  logic awvalid_before;
+  logic wvalid_before;
+  logic arvalid_before;
+  logic bvalid_before;
+  logic rvalid_before;
 
   function automatic void config_edge();
     bit window;
@@ -525,6 +531,19 @@ module mau_tb;
       fail("rvalid fell or rdata changed before rready");
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
       fail("AXI handshake output unknown");
+    // Every ready is a register raised after its valid was seen, so it never
+    // leads the valid, and a response never comes without a request taken.
+    if (s_axi_arready === 1'b1 && arvalid_before !== 1'b1)
+      fail("arready high with no read address at the config edge before");
+    if (s_axi_awready === 1'b1 && awvalid_before !== 1'b1)
+      fail("awready high with no write address at the config edge before");
+    if (s_axi_wready === 1'b1 && wvalid_before !== 1'b1)
+      fail("wready high with no write data at the config edge before");
+    if (s_axi_rvalid === 1'b1 && rvalid_before !== 1'b1 && read_answers.size() == 0)
+      fail("rvalid rose with no read taken");
+    if (s_axi_bvalid === 1'b1 && bvalid_before !== 1'b1 && write_answers.size() == 0)
+      fail("bvalid rose with no write taken");
+
     hold_bvalid = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
     hold_bresp = s_axi_bresp;
     hold_rvalid = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
@@ -566,11 +585,11 @@ module mau_tb;
         core_high++;
       core_low = 0;
     end
-    if (core_low == 4) begin
+    if (core_low == core_reset_edges) begin
       core_resetting = 1'b1;
       return PHASE_ENTERING;
     end
-    if (core_resetting && core_high == 4) begin
+    if (core_resetting && core_high == core_reset_edges) begin
       core_resetting = 1'b0;
       return PHASE_LEAVING;
     end
@@ -795,8 +814,14 @@ module mau_tb;
                s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp,
                s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rdata);
     header_edge();
-    if (cfg_edge_now)
+    if (cfg_edge_now) begin
       config_edge();
+      awvalid_before = s_axi_awvalid;
+      wvalid_before = s_axi_wvalid;
+      arvalid_before = s_axi_arvalid;
+      bvalid_before = s_axi_bvalid;
+      rvalid_before = s_axi_rvalid;
+    end
     if (cycle > watchdog_cycles) begin
       $display("BENCH ERROR test %s: watchdog at cycle %0d", test_name, cycle);
       $display("BENCH FAIL");
@@ -1028,6 +1053,18 @@ module mau_tb;
     for (int index = 0; index <= int'(plan.action_limit) && index < 64; index++) begin
       int address = int'(plan.action_base) + index;
       if (address >= ACTION_WORDS || action_planned[address])
+        continue;
+      action_planned[address] = 1'b1;
+      program_action(address, random_action(), 1'b1, request);
+    end
+  endtask
+
+  // Writes the action word of every hit index inside the limit that program_plan left out.
+  task automatic program_hit_actions(table_plan plan);
+    axi_request request;
+    foreach (plan.hit_indexes[i]) begin
+      int address = int'(plan.action_base) + plan.hit_indexes[i];
+      if (plan.hit_indexes[i] > int'(plan.action_limit) || address >= ACTION_WORDS || action_planned[address])
         continue;
       action_planned[address] = 1'b1;
       program_action(address, random_action(), 1'b1, request);
@@ -1543,9 +1580,45 @@ module mau_tb;
     void'(add_hit(plan, 0));
     void'(add_hit(plan, 1));
     program_plan(plan);
+
+    // action indexes of 1024 and above against limits just below and at them
+    while (tenants.size() < 6) begin
+      int candidate = rng.below(TENANTS);
+      if (!(candidate inside {tenants}))
+        tenants.push_back(candidate);
+    end
+    plan = new_plan(tenants[4], 0, 1300, 3, 3, 0, 1023);
+    void'(add_hit(plan, 1024));
+    void'(add_hit(plan, 1100));
+    void'(add_hit(plan, 1023));
+    void'(add_hit(plan, 5));
+    program_plan(plan);
+    program_hit_actions(plan);
+    plan = new_plan(tenants[4], 1, 1700, 3, 3, 0, 1024);
+    void'(add_hit(plan, 1024));
+    void'(add_hit(plan, 1025));
+    void'(add_hit(plan, 2047));
+    void'(add_hit(plan, 1000));
+    program_plan(plan);
+    program_hit_actions(plan);
+    plan = new_plan(tenants[5], 0, 200, 3, 3, 900, 1100);
+    void'(add_hit(plan, 1100));
+    void'(add_hit(plan, 1101));
+    void'(add_hit(plan, 1030));
+    void'(add_hit(plan, 2));
+    program_plan(plan);
+    program_hit_actions(plan);
+    plan = new_plan(tenants[5], 1, 700, 3, 3, 50, 600);
+    void'(add_hit(plan, 1500));
+    void'(add_hit(plan, 1624));
+    void'(add_hit(plan, 600));
+    void'(add_hit(plan, 7));
+    program_plan(plan);
+    program_hit_actions(plan);
     wait_quiet();
 
     check_all_flows();
+    check_counters();
     for (int i = 0; i < 4; i++)
       foreach (plans[0][tenant[i]].forced_keys[k])
         offer(build_header(plans[0][tenant[i]].forced_keys[k], pick_key(plans[1][tenant[i]], 50)), tenant[i]);
@@ -1684,7 +1757,7 @@ module mau_tb;
         if (core) begin
           while (accept_log.size() == earlier)
             @(negedge clk);
-          if (accept_log[earlier] > rise + 5)
+          if (accept_log[earlier] > rise + core_reset_edges + 1)
             fail($sformatf("first header after core reset taken %0d cycles after the reset ended",
                            accept_log[earlier] - rise));
         end
@@ -1813,6 +1886,237 @@ module mau_tb;
     check_counters();
   endtask
 
+  // ALU, ACTION MEMORY AND ENTRY SWEEP
+  function automatic logic [63:0] make_instruction(int destination, int opcode, int source_a, bit immediate,
+                                                   int source_b, logic [31:0] value);
+    logic [63:0] instruction = '0;
+    instruction[INSTRUCTION_VALID_BIT] = 1'b1;
+    instruction[INSTRUCTION_DEST_LSB +: 6] = 6'(destination);
+    instruction[INSTRUCTION_OPCODE_LSB +: 4] = 4'(opcode);
+    instruction[INSTRUCTION_SOURCE_A_LSB +: 4] = 4'(source_a);
+    instruction[INSTRUCTION_B_IMMEDIATE_BIT] = immediate;
+    instruction[INSTRUCTION_SOURCE_B_LSB +: 4] = 4'(source_b);
+    instruction[31:0] = value;
+    return instruction;
+  endfunction
+
+  function automatic logic [31:0] edge_immediate();
+    case (rng.below(6))
+      0: return 32'h0;
+      1: return 32'd31;
+      2: return 32'hFFFF_FFFF;
+      3: return 32'hFFFF_FFE0 | 32'(rng.below(32));
+      4: return 32'h8000_0000;
+      default: return rng.next32();
+    endcase
+  endfunction
+
+  // Operands of one pattern, A for the even local container and B for the odd one
+  function automatic void operand_pair(int pattern, output logic [31:0] a, output logic [31:0] b);
+    logic [31:0] x = rng.next32();
+    logic [31:0] y = rng.next32();
+    if (x == y)
+      y = ~x;
+    case (pattern)
+      0: begin a = x > y ? x : y; b = x > y ? y : x; end
+      1: begin a = x > y ? y : x; b = x > y ? x : y; end
+      2: begin a = x; b = x; end
+      3: begin a = 32'h0; b = 32'hFFFF_FFFF; end
+      4: begin a = 32'hFFFF_FFFF; b = 32'h0; end
+      5: begin a = x; b = 32'h0; end
+      6: begin a = x; b = 32'd31; end
+      7: begin a = x; b = y | 32'hFFFF_FFE0; end
+      8: begin a = x; b = y & 32'hFFFF_FFE0; end
+      9: begin a = y + 32'd1; b = y; end
+      10: begin a = y; b = y + 32'd1; end
+      default: begin a = x; b = y; end
+    endcase
+  endfunction
+
+  localparam int SWEEP_PATTERNS = 12;
+
+  task automatic test_sweep();
+    logic [63:0] instructions [$];
+    action_t words [$];
+    int addresses [$];
+    bit address_used [ACTION_WORDS];
+    int offsets [$];
+    int groups;
+    axi_request request;
+
+    // key containers on the read-only locals, so every writable container carries operands
+    reset_plans();
+    plan_key_select[0] = '{6'd14, 6'd15, 6'd30};
+    plan_key_select[1] = '{6'd31, 6'd46, 6'd47};
+    plan_seed[0] = rng.next32();
+    plan_seed[1] = rng.next32();
+    program_key_select();
+    program_seeds();
+
+    // every opcode on every writable container, A in container l and B in l ^ 1
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode <= int'(OP_SHR)) begin
+        for (int s = 0; s < SLICES; s++)
+          for (int l = 0; l < WRITABLE; l++) begin
+            bit immediate = (l + opcode) % 4 == 3;
+            instructions.push_back(make_instruction(16 * s + l, opcode, l, immediate, l ^ 1,
+                                                    immediate ? edge_immediate() : rng.next32()));
+          end
+      end else begin
+        for (int i = 0; i < 8; i++)
+          instructions.push_back(make_instruction(16 * (i % 4) + (opcode + 3 * i) % WRITABLE, opcode, i, 1'b0,
+                                                  i + 1, rng.next32()));
+      end
+    end
+    groups = instructions.size() / 8;
+    for (int g = 0; g < groups; g++)
+      for (int t = 0; t < 2; t++) begin
+        action_t word;
+        for (int slot = 0; slot < 4; slot++)
+          word[64*slot +: 64] = instructions[8*g + 4*t + slot];
+        words.push_back(word);
+      end
+
+    // in every bank, one row and the eight rows that differ from it in one address bit
+    foreach (address_used[a])
+      address_used[a] = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      int row = rng.below(256);
+      addresses.push_back(8 * row + bank);
+      for (int b = 0; b < 8; b++)
+        addresses.push_back(8 * (row ^ (1 << b)) + bank);
+    end
+    foreach (addresses[i])
+      address_used[addresses[i]] = 1'b1;
+    while (addresses.size() < words.size()) begin
+      int address = rng.below(ACTION_WORDS);
+      if (!address_used[address]) begin
+        address_used[address] = 1'b1;
+        addresses.push_back(address);
+      end
+    end
+    foreach (words[i]) begin
+      action_planned[addresses[i]] = 1'b1;
+      program_action(addresses[i], words[i], 1'b1, request);
+    end
+
+    // two tenants over all four slices, eight rows in each half, all four ways of each row
+    for (int offset = 0; offset < 8; offset++)
+      offsets.push_back(offset);
+    for (int offset = 256; offset < 264; offset++)
+      offsets.push_back(offset);
+    while (tenants.size() < 2) begin
+      int candidate = rng.below(TENANTS);
+      if (!(candidate inside {tenants}))
+        tenants.push_back(candidate);
+    end
+    for (int x = 0; x < 2; x++)
+      for (int t = 0; t < 2; t++) begin
+        table_plan plan = new_plan(tenants[x], t, 512 * (2 * x + t) + rng.below(249), 11'h107, 511, 0, 2047);
+        program_context(plan);
+        foreach (offsets[i])
+          for (int w = 0; w < WAYS; w++) begin
+            int group = 2 * plan.hit_keys.size() + x;
+            int index = group < groups ? addresses[2 * group + t] : addresses[rng.below(addresses.size())];
+            if (!add_hit(plan, index, int'(plan.row_base) + offsets[i]))
+              fail("bench fault: no key found for a sweep row");
+          end
+        foreach (plan.hit_keys[k])
+          program_entry(plan.hit_rows[k], plan.hit_ways[k],
+                        make_entry(plan.hit_keys[k], plan.tenant, t, 1'b1, plan.hit_indexes[k]), 1'b1, request);
+        plan.forced_keys.delete();
+      end
+    wait_quiet();
+
+    // each group under every operand pattern
+    for (int g = 0; g < groups; g++) begin
+      int x = g % 2;
+      int tenant = tenants[x];
+      for (int pattern = 0; pattern < SWEEP_PATTERNS; pattern++) begin
+        header_t header = build_header(plans[0][tenant].hit_keys[g / 2], plans[1][tenant].hit_keys[g / 2]);
+        for (int s = 0; s < SLICES; s++)
+          for (int pair = 0; pair < WRITABLE / 2; pair++) begin
+            logic [31:0] a;
+            logic [31:0] b;
+            operand_pair(pattern, a, b);
+            header[32 * (16 * s + 2 * pair) +: 32] = a;
+            header[32 * (16 * s + 2 * pair + 1) +: 32] = b;
+          end
+        while (offer_header.size() >= 4)
+          @(negedge clk);
+        offer(header, tenant);
+      end
+    end
+    wait_quiet();
+    check_all_flows();
+    check_counters();
+
+    // entries rewritten while the same rows are looked up
+    fork
+      run_traffic(2000, 100);
+      for (int n = 0; n < 64; n++) begin
+        int x = rng.below(2);
+        int t = rng.below(2);
+        table_plan plan = plans[t][tenants[x]];
+        int pick = rng.below(plan.hit_keys.size());
+        plan.hit_indexes[pick] = addresses[rng.below(addresses.size())];
+        program_entry(plan.hit_rows[pick], plan.hit_ways[pick],
+                      make_entry(plan.hit_keys[pick], plan.tenant, t, 1'b1, plan.hit_indexes[pick]), n % 4 != 0,
+                      request);
+        repeat (rng.below(6))
+          @(negedge clk);
+      end
+    join
+    wait_quiet();
+    check_all_flows();
+    check_counters();
+  endtask
+
+  // TEST MODE
+  // test_mode changes only while both resets are held, as at a power-up in the
+  // other mode. No AXI request is made in test mode, where cfg_clk is clk.
+  task automatic switch_test_mode(bit value);
+    fork
+      pulse_resets(1'b1, 1'b1, 2 * RESET_CYCLES);
+      begin
+        repeat (RESET_CYCLES)
+          @(negedge clk);
+        test_mode = value;
+        core_reset_edges = value ? 1 : 4;
+      end
+    join
+    wait_core_ready();
+    wait_config_ready();
+  endtask
+
+  task automatic test_test_mode();
+    build_scenario(6, 2, 0, 6);
+    wait_quiet();
+    switch_test_mode(1'b1);
+    run_traffic(300, 80);
+    wait_quiet();
+    reset_in_traffic(1'b1, 1'b0);
+    out_ready_percent = 70;
+    reset_in_traffic(1'b1, 1'b0);
+    out_ready_percent = 100;
+
+    // a core reset at each of several cycles under full traffic
+    for (int k = 0; k < 8; k++) begin
+      fork
+        run_traffic(80, 80);
+        begin
+          repeat (k + 14)
+            @(negedge clk);
+          pulse_resets(1'b1, 1'b0);
+        end
+      join
+      wait_quiet();
+    end
+    switch_test_mode(1'b0);
+    check_all_flows();
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1884,6 +2188,12 @@ module mau_tb;
     config_flushed = 1'b0;
     hold_bvalid = 1'b0;
     hold_rvalid = 1'b0;
+    awvalid_before = 1'b0;
+    wvalid_before = 1'b0;
+    arvalid_before = 1'b0;
+    bvalid_before = 1'b0;
+    rvalid_before = 1'b0;
+    core_reset_edges = 4;
     quiet_latency_max = 0;
     quiet_headers = 0;
     latency_max = 0;
@@ -1920,6 +2230,8 @@ module mau_tb;
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
       "reset_sweep": test_reset_sweep();
+      "sweep": test_sweep();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
 
