@@ -304,7 +304,9 @@ below ``WRITABLE``, which is 14 (see the specification, section on the sizing pa
 Configuration registers
 -----------------------
 
-The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of
+The AXI4-Lite slave runs on ``cfg_clk``. It raises ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` only after it has seen the matching
+valid at a config edge, never ahead of it. Addresses are byte addresses of
 32-bit words; bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes that
 a write changes in a read-write register. A read of an address that the
 table does not list returns 0 with OKAY; a write to one is ignored with
@@ -481,7 +483,10 @@ Each reset pin goes to its own two-register synchronizer, ``rst_n`` on
 leaves reset three ``clk`` edges after ``rst_n`` rises, all five parts on
 the same edge. While the core is in reset ``in_ready`` and ``out_valid``
 are 0. ``in_ready`` rises in the first cycle after the core leaves reset.
-In test mode both pins drive their domains' resets directly.
+In test mode both pins drive their domains' resets directly: the core is
+in reset from the first ``clk`` edge with ``rst_n`` low and leaves it at the
+first edge with ``rst_n`` high. ``test_mode`` is changed only while both
+resets are held.
 
 Slice ports
 -----------
