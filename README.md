@@ -54,6 +54,12 @@ Closed:
 - Synthesis, scan flop swap, floorplan, power grid, placement with scan
   stitching, and the slice's abstract and timing views, driven by make.
 - Equivalence of each level's placed netlist with its RTL.
+- Mutant testing in CI: 29 of 30 mutants caught (at least 26 needed) and
+  19 of 20 in control logic (at least 14), with the two survivors explained
+  in `doc/verification.rst`.
+- Scan shift simulation through all 4 slice and 16 top chains of the
+  placed netlists, and a four-state run in which no control output is
+  unknown after reset.
 - Floorplan and flow checks, and the early sign-off run of both placed
   databases.
 
@@ -65,8 +71,6 @@ Open (each miss is listed in `signoff/pending` with its figure):
   levels, flat timing, IR drop, hold, and the own scripts for clock
   insertion and skew.
 - Coverage and RTL freeze.
-- Mutant testing: the bench check in CI runs the mutants; its score is in
-  `runs/`.
 
 ## Use
 
@@ -74,10 +78,12 @@ The test command is
 
     make test
 
-It runs the bench check at both levels, the flow at full size through
-placement, the floorplan and flow checks, the early sign-off of both placed
-databases, and equivalence, and ends with a count of passed and failed
-steps. `build/` should be a link to a folder under `/var/cache`.
+It runs the bench check with mutants at both levels, the four-state reset
+run, the flow at full size through placement, the floorplan and flow
+checks, the early sign-off of both placed databases, equivalence and the
+scan shift simulation, and ends with a count of passed and failed steps.
+It took about 20 minutes from a clean checkout on this machine.
+`build/` should be a link to a folder under `/var/cache`.
 
 Other targets: `make synth`, `make layout`, `make abstract-slice`,
 `make pictures`, `make check-floorplan`, `make equivalence`.
