@@ -1122,8 +1122,16 @@ module mau_tb;
         int action_base = bank_mode == 1 ? 8 * rng.below(6) : rng.below(40);
         next_region[slice[t]] += 8;
         plan = new_plan(tenants[i], t, base, 3, 3, action_base, 15);
-        for (int k = 0; k < keys_per_table; k++)
-          void'(add_hit(plan, bank_mode == 1 ? 8 * rng.below(2) : rng.below(16)));
+        for (int k = 0; k < keys_per_table; k++) begin
+          int index;
+          case (bank_mode)
+            1: index = 8 * rng.below(2);
+            // Key k of each table fetches from bank k mod 8, so a header's two banks are independent and uniform.
+            2: index = ((k - action_base) & 7) + 8 * rng.below(2);
+            default: index = rng.below(16);
+          endcase
+          void'(add_hit(plan, index));
+        end
         program_plan(plan);
       end
     end
@@ -1279,7 +1287,7 @@ module mau_tb;
     longint last;
     int window_headers;
     int per_kcycle;
-    build_scenario(8, 0, 0, 8);
+    build_scenario(8, 0, 2, 8);
     wait_quiet();
     accept_log.delete();
     quiet_latency_max = 0;
