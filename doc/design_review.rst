@@ -36,7 +36,7 @@ command on the RTL and from placement run P7.
        section Flow control).
      - ``back_to_back`` (1.0 headers a cycle with no collisions) and the
        ``headers_per_kcycle`` figure of ``workload``
-     - closed: 1,000 headers a kilocycle in ``back_to_back``, 896 in ``workload``
+     - closed: 1,000 headers a kilocycle in ``back_to_back``, 884 in ``workload``
    * - 2
      - Row and action sums wrap in 11 bits. With action_base 1,984,
        action_limit 2,047 and index 100 the sum 2,084 wraps to 36 and

@@ -27,7 +27,7 @@ Figures are from commit `f65f0fc`, with the run named in each row
 | --- | --- | --- | --- |
 | Core clock, setup at SS with OCV | 709 ps | slice -25.2 ps, top -13.0 ps (placement, ideal clock) | P7 |
 | Hold at SS and FF | 0 ps | not run | |
-| Throughput, sustained workload | at least 850 headers per 1,000 cycles | 896 | testbench `workload`, RTL |
+| Throughput, sustained workload | at least 850 headers per 1,000 cycles | 884 | testbench `workload`, RTL |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back`, RTL |
 | Latency without collisions | at most 14 cycles | 13 | testbench `workload`, RTL |
 | Slice cells (estimate) | about 70,000 | 49,444 synthesized at `WRITABLE` = 14 | P7 |
