@@ -1300,6 +1300,17 @@ module mau_tb;
     last = accept_log[headers - 501];
     window_headers = headers - 1001;
     per_kcycle = int'((longint'(window_headers) * 1000) / (last - first));
+
+    // At full rate a collision leaves the queues busy for the rest of the
+    // run, so the latency is also taken from a phase at half rate, where
+    // they drain between collisions.
+    for (int i = 0; i < 1000; i++) begin
+      offer_random(100);
+      repeat (2)
+        @(negedge clk);
+    end
+    wait_quiet();
+
     $display("FIGURE headers_per_kcycle %0d", per_kcycle);
     $display("FIGURE latency_cycles %0d", quiet_latency_max);
     if (quiet_headers == 0)
