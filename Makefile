@@ -4,7 +4,7 @@ include tools/tools.mk
 
 BUILD := build
 SIGNOFF_DIR := /opt/signoff
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 SHELL := /bin/bash
 
 RTL_FILES := rtl/mau_pkg.sv $(filter-out rtl/mau_pkg.sv,$(sort $(wildcard rtl/*.sv)))
