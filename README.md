@@ -57,6 +57,8 @@ Closed:
 - Mutant testing in CI: 29 of 30 mutants caught (at least 26 needed) and
   19 of 20 in control logic (at least 14), with the two survivors explained
   in `doc/verification.rst`.
+- Line and branch coverage of the RTL by the testbench, in CI: 429 of 429
+  lines and 177 of 177 branches.
 - Scan shift simulation through all 4 slice and 16 top chains of the
   placed netlists, and a four-state run in which no control output is
   unknown after reset.
@@ -70,7 +72,7 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - Clock trees, routing, GDS, hand-off views, the whole sign-off run at both
   levels, flat timing, IR drop, hold, and the own scripts for clock
   insertion and skew.
-- Coverage and RTL freeze.
+- RTL freeze, which waits for the first routed pass.
 
 ## Use
 
@@ -78,7 +80,7 @@ The test command is
 
     make test
 
-It runs the bench check with mutants at both levels, the four-state reset
+It runs the bench check with coverage and mutants, the four-state reset
 run, the flow at full size through placement, the floorplan and flow
 checks, the early sign-off of both placed databases, equivalence and the
 scan shift simulation, and ends with a count of passed and failed steps.
