@@ -73,11 +73,13 @@ bench-top:
 bench-slice:
 	signoff run signoff/mau_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mau_slice
 
-flow: synth layout abstract-slice check-floorplan
+flow: synth layout abstract-slice check-floorplan route
 
-flow-check: $(SLICE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
+flow-check: $(SLICE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SLICE_DIR)/6_route.odb $(TOP_DIR)/6_route.odb
 	DESIGN=mau_slice $(LAYOUT_RUN) tests/check_flow.tcl
 	DESIGN=mau $(LAYOUT_RUN) tests/check_flow.tcl
+	DESIGN=mau_slice STAGE=route $(LAYOUT_RUN) tests/check_flow.tcl
+	DESIGN=mau STAGE=route $(LAYOUT_RUN) tests/check_flow.tcl
 
 early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 	signoff run signoff/mau_slice.toml --early $(SLICE_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau_slice.early

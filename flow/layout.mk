@@ -7,8 +7,10 @@ LAYOUT_COMMON := flow/setup.tcl flow/$$*.tcl tools/tools.mk
 layout = DESIGN=$(1) $(LAYOUT_RUN) $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
-.PHONY: layout layout-slice layout-top abstract-slice pictures check-floorplan readme-picture
-.PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_scan.odb $(LAYOUT_BUILD)/%/3_pdn.odb $(LAYOUT_BUILD)/%/4_place.odb
+.PHONY: layout layout-slice layout-top abstract-slice pictures check-floorplan readme-picture \
+  route route-slice route-top
+.PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_scan.odb $(LAYOUT_BUILD)/%/3_pdn.odb $(LAYOUT_BUILD)/%/4_place.odb \
+  $(LAYOUT_BUILD)/%/5_cts.odb $(LAYOUT_BUILD)/%/6_route.odb
 .SECONDEXPANSION:
 
 layout: layout-slice layout-top
@@ -29,6 +31,21 @@ $(LAYOUT_BUILD)/%/4_place.odb: $(LAYOUT_BUILD)/%/3_pdn.odb flow/place.tcl $(LAYO
 	$(call layout,$*,flow/place.tcl,$(LAYOUT_BUILD)/$*/4_place.log)
 
 $(LAYOUT_BUILD)/%/4_place.def: $(LAYOUT_BUILD)/%/4_place.odb ;
+
+# CLOCK TREE AND ROUTING
+# Both stages repair with the flow SDC, which leaves scan_en free, so shift
+# paths get hold repair.
+route: route-slice route-top
+route-slice: $(LAYOUT_BUILD)/mau_slice/6_route.odb
+route-top: $(LAYOUT_BUILD)/mau/6_route.odb
+
+$(LAYOUT_BUILD)/%/5_cts.odb: $(LAYOUT_BUILD)/%/4_place.odb flow/cts.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+	$(call layout,$*,flow/cts.tcl,$(LAYOUT_BUILD)/$*/5_cts.log)
+
+$(LAYOUT_BUILD)/%/6_route.odb: $(LAYOUT_BUILD)/%/5_cts.odb flow/route.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+	$(call layout,$*,flow/route.tcl,$(LAYOUT_BUILD)/$*/6_route.log)
+
+$(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v: $(LAYOUT_BUILD)/%/6_route.odb ;
 
 # SLICE VIEWS
 # The top places the slice as a block, from its placed abstract.

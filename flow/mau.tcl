@@ -40,6 +40,7 @@ set pin_layer_vertical M5
 set min_routing_layer M2
 set max_routing_layer M7
 set signal_wire_layer M6
+set route_adjustment 0.25
 
 # POWER
 set supply_pin_layer M9
@@ -57,3 +58,20 @@ set scan_band_rows 10
 # The config clock divider register stays off the chains.
 set scan_exclude {*u_clock_divider*}
 set scan_no_tail {*first_stage*}
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx4_ASAP7_75t_L
+set clock_cluster_size 32
+set clock_max_slew 50
+set clock_max_skew 40
+set memory_macros [list $bank_macro $context_macro]
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_loads 24
+set scan_enable_branch_loads 8
+set scan_enable_root_loads 4
+set hold_margin 5
+set hold_buffer_percent 40
+set hold_cells HB*xp67_ASAP7_75t_*
+set slew_margin 20
+set cap_margin 20

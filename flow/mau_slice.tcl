@@ -33,6 +33,8 @@ set pin_layer_vertical M5
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
+set route_adjustment 0.1
+set channel_layer M1          ;# opened only between the macros
 
 # POWER
 set supply_pin_layer M5
@@ -49,3 +51,20 @@ set scan_chains 4
 set scan_band_rows 10
 set scan_exclude {}
 set scan_no_tail {*first_stage*}
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx4_ASAP7_75t_L
+set clock_cluster_size 32
+set clock_max_slew 50
+set clock_max_skew 60
+set memory_macros [list $match_macro]
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_loads 24
+set scan_enable_branch_loads 8
+set scan_enable_root_loads 4
+set hold_margin 5
+set hold_buffer_percent 40
+set hold_cells HB*xp67_ASAP7_75t_*
+set slew_margin 20
+set cap_margin 20

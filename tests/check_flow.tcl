@@ -1,11 +1,25 @@
 source flow/setup.tcl
 
-set database $build_dir/4_place.odb
+# STAGE
+# place checks the placed database with estimated wires and ideal clocks,
+# route the routed one with its extracted parasitics and built tree.
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+set database [dict get {place 4_place.odb route 6_route.odb} $stage]
+set database $build_dir/$database
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
 read_db $database
+if {$stage eq "route"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$design.sdc
+if {$stage eq "route"} {
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
 set failed 0
@@ -31,8 +45,22 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 proc listed {check} {
-  global pending design
-  return [expr {[lsearch -exact $pending flow_${design}_$check] >= 0}]
+  global pending design stage
+  set key flow_${design}_$check
+  if {$stage eq "route"} {
+    set key flow_${design}_route_$check
+  }
+  return [expr {[lsearch -exact $pending $key] >= 0}]
+}
+
+proc judge {check value detail} {
+  if {$value >= 0} {
+    verdict $check 1 $detail
+  } elseif {[listed $check]} {
+    puts "PENDING $check: $detail, listed in signoff/pending"
+  } else {
+    verdict $check 0 "$detail, not listed in signoff/pending"
+  }
 }
 
 # PLACEMENT
@@ -77,25 +105,41 @@ foreach net {VDD VSS} {
 }
 
 # SLACK
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-if {[info exists signal_wire_layer]} {
-  set_wire_rc -signal -layer $signal_wire_layer
-}
-estimate_parasitics -placement
 # The kit's Liberty gives times in ps.
-set worst [sta::worst_slack -max]
-set worst_ps [format %.1f $worst]
-if {$worst >= 0} {
-  verdict setup 1 "worst setup slack $worst_ps ps at placement"
-} elseif {[listed setup]} {
-  puts "PENDING setup: worst setup slack $worst_ps ps at placement, listed in signoff/pending"
+if {$stage eq "route"} {
+  read_spef $build_dir/6_route.spef
 } else {
-  verdict setup 0 "worst setup slack $worst_ps ps at placement, not listed in signoff/pending"
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if {[info exists signal_wire_layer]} {
+    set_wire_rc -signal -layer $signal_wire_layer
+  }
+  estimate_parasitics -placement
+}
+set worst [format %.1f [sta::worst_slack -max]]
+judge setup $worst "worst setup slack $worst ps after $stage at SS"
+
+if {$stage eq "route"} {
+  set worst_hold [format %.1f [sta::worst_slack -min]]
+  judge hold $worst_hold "worst hold slack $worst_hold ps after route at SS"
+
+  # ROUTER DRC
+  # The last count that detailed routing printed in its log.
+  set violations -1
+  set handle [open $build_dir/6_route.log]
+  foreach line [split [read $handle] "\n"] {
+    regexp {Number of violations = ([0-9]+)} $line -> violations
+  }
+  close $handle
+  if {$violations < 0} {
+    verdict drc 0 "no violation count in $build_dir/6_route.log"
+  } else {
+    judge drc [expr {-$violations}] "$violations router violations"
+  }
 }
 
 if {$failed > 0} {
-  puts "FLOW CHECK FAIL $design: $failed failed"
+  puts "FLOW CHECK FAIL $design $stage: $failed failed"
   exit 1
 }
-puts "FLOW CHECK PASS $design"
+puts "FLOW CHECK PASS $design $stage"
