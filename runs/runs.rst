@@ -1,13 +1,13 @@
 Runs
 ====
 
-Every run below is a full-size layout through placement at the SS corner
-(0.63 V, 100 C) with 5% OCV and 20 ps of setup uncertainty, with ideal
-clocks and placement parasitics. No run has reached the clock tree, so hold,
-routing overflow after detailed routing and DRC are not measured yet. The
-overflow column gives the global route that each placement runs for
-congestion. Area is the design area that the placer reports (cells, taps and
-macros).
+Every run below is a full-size layout at the SS corner (0.63 V, 100 C) with
+5% OCV and 20 ps of setup uncertainty. Runs P1 to P7 end at placement, with
+ideal clocks and placement parasitics, and their overflow column gives the
+global route that each placement runs for congestion. R1 is routed: setup
+is timed with the extracted parasitics and the built tree at SS, hold at FF
+by the flow's own report. Area is the design area that the layout tool
+reports (cells, taps and macros).
 
 .. list-table::
    :header-rows: 1
@@ -152,5 +152,26 @@ macros).
      - not run
      - 167,264
      - :doc:`p2_p7_placement_closure`
+
+   * - R1
+     - slice
+     - detailed route
+     - -135.1
+     - -20.4
+     - -1.6 (FF)
+     - 143 gcell edges at global route, none after detailed route
+     - 0
+     - 23,201
+     - :doc:`r1_first_route`
+   * - R1
+     - top
+     - detailed route
+     - -106.5
+     - -23.8
+     - +6.0
+     - 
+     - 23
+     - 168,510
+     - :doc:`r1_first_route`
 
 Empty cells were not recorded for that run.

@@ -17,16 +17,18 @@ The picture is made by `make readme-picture` from the placed databases.
 ## Status
 
 The RTL and testbench are complete at full size, and both levels are laid
-out through placement. The design is **not signed off**: the clock trees,
-routing, GDS and the whole sign-off run are not done yet.
+out through clock trees and detailed routing. The design is **not signed
+off**: setup misses after routing, and fill, GDS and the whole sign-off run
+are not done yet.
 
 Figures are from commit `f65f0fc`, with the run named in each row
 (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV | 709 ps | slice -25.2 ps, top -13.0 ps (placement, ideal clock) | P7 |
-| Hold at SS and FF | 0 ps | not run | |
+| Core clock, setup at SS with OCV | 709 ps | slice -135.1 ps, top -106.5 ps after routing (-25.2 and -13.0 at placement, P7) | R1 |
+| Hold at FF | 0 ps | slice -1.6 ps, top +6.0 ps (flow report) | R1 |
+| Router violations | 0 | slice 0, top 23 (power straps) | R1 |
 | Throughput, sustained workload | at least 850 headers per 1,000 cycles | 884 | testbench `workload`, RTL |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back`, RTL |
 | Latency without collisions | at most 14 cycles | 13 | testbench `workload`, RTL |
@@ -36,8 +38,8 @@ Figures are from commit `f65f0fc`, with the run named in each row
 | Slice utilization | 63% | 64.2% | P7 |
 | Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | P7 |
 | Channels between slices | at most 12 um | 11.98 um | P7 |
-| Clock insertion delay | 650 ps clk, 765 ps cfg_clk | not run | |
-| Clock skew, flat | 120 ps | not run | |
+| Clock insertion delay | 650 ps clk, 765 ps cfg_clk | slice registers 347 to 385 ps at SS; flat not measured | R1 |
+| Clock skew, flat | 120 ps | not measured | |
 | Static IR drop | 1.0% slice, 2.0% top | not run | |
 | Flat timing across both levels | met at SS and FF | not run | |
 | DRC and LVS | clean | not run | |
@@ -67,11 +69,15 @@ Closed:
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- Setup at placement: slice -25.2 ps on the `out_ready` crossing, and top
-  -13.0 ps on edge 8, the action remap into the bank address pins.
-- Clock trees, routing, GDS, hand-off views, the whole sign-off run at both
-  levels, flat timing, IR drop, hold, and the own scripts for clock
-  insertion and skew.
+- Setup after routing: slice -135.1 ps on the header buffer head's clock
+  gate enable from `act_valid`, top -106.5 ps with slice views that carry
+  no clock tree (`runs/r1_first_route.rst`). At placement: slice -25.2 ps,
+  top -13.0 ps.
+- Clock insertion: the slice alone is about 370 ps, so flat insertion will
+  pass 650 ps unless the top gets its own trunk.
+- 23 router violations on the top's M8 and M9 straps.
+- Fill, GDS, hand-off views, the whole sign-off run at both levels, flat
+  timing, IR drop, and the own scripts for clock insertion and skew.
 - RTL freeze, which waits for the first routed pass.
 
 ## Use
@@ -81,13 +87,13 @@ The test command is
     make test
 
 It runs the bench check with coverage and mutants, the four-state reset
-run, the flow at full size through placement, the floorplan and flow
-checks, the early sign-off of both placed databases, equivalence and the
-scan shift simulation, and ends with a count of passed and failed steps.
-It took about 20 minutes from a clean checkout on this machine.
+run, the flow at full size through detailed routing, the floorplan and flow
+checks, the early sign-off of both placed databases, equivalence of the
+routed netlists and the scan shift simulation, and ends with a count of
+passed and failed steps.
 `build/` should be a link to a folder under `/var/cache`.
 
-Other targets: `make synth`, `make layout`, `make abstract-slice`,
+Other targets: `make synth`, `make layout`, `make route`, `make abstract-slice`,
 `make pictures`, `make check-floorplan`, `make equivalence`.
 
 ## Tools
