@@ -21,7 +21,7 @@ out through clock trees and detailed routing. The design is **not signed
 off**: setup misses after routing, and fill, GDS and the whole sign-off run
 are not done yet.
 
-Figures are from commit `f65f0fc`, with the run named in each row
+Figures are from commit `acf31f8`, with the run named in each row
 (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
