@@ -220,6 +220,21 @@ Not tested
 * The AXI side with more than one write or read outstanding from the master
   at once, beyond posted writes.
 
+Known weaknesses
+----------------
+
+* ``cfg_clk`` comes from the divider register, so in RTL simulation it rises
+  a delta after ``clk``, and config registers would see core registers
+  already updated at the same edge. The RTL moves the status bits that
+  cross to the config side only at ``clk`` edges where ``cfg_clk`` does not
+  rise, which makes both orders agree, but a counter read can still differ
+  by one ``clk`` cycle between RTL and netlist simulation. The bench reads
+  counters only when the stage is idle.
+* A coverage build changed the cycle at which programming ended, and with it
+  the random draws of the workload. The workload therefore gives each table's
+  keys every action bank once, and takes its latency figure from a phase at
+  a third of the rate, where the queues drain between collisions.
+
 Scan shift and reset runs
 -------------------------
 
