@@ -1,4 +1,4 @@
-// Stimulus helpers of the testbench: random numbers, AXI requests and table plans.
+// Stimulus of the testbench: random numbers, AXI requests and table plans.
 package mau_bench_pkg;
 
   import mau_pkg::*;
