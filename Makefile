@@ -1,6 +1,8 @@
 include flow/settings.mk
 include tools/tools.mk
 -include flow/layout.mk
+include flow/handoff.mk
+include tests/check_final.mk
 
 BUILD := build
 SIGNOFF_DIR := /opt/signoff
@@ -41,7 +43,7 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.hash
 	$(call synthesize,mau_slice,$(SLICE_DIR),constraints/mau_slice_flow.sdc,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LEFS),)
 
 # The top takes the slices as black boxes.
-TOP_SDC := constraints/mau_flow.sdc constraints/mau_budgets.sdc
+TOP_SDC := constraints/mau_flow.sdc constraints/mau_view.sdc constraints/mau_budgets.sdc
 
 $(TOP_DIR)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_FILES) $(TOP_SDC) $(TOP_MACRO_LIBS),$(CELL_LEFS) $(TOP_MACRO_LEFS))
@@ -73,14 +75,39 @@ bench-top:
 bench-slice:
 	signoff run signoff/mau_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mau_slice
 
-flow: synth layout abstract-slice check-floorplan route
+flow: synth layout abstract-slice check-floorplan route final abstract-top
 
-flow-check: $(SLICE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SLICE_DIR)/6_route.odb $(TOP_DIR)/6_route.odb
+flow-check: $(SLICE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SLICE_DIR)/6_route.odb $(TOP_DIR)/6_route.odb \
+    $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	DESIGN=mau_slice $(LAYOUT_RUN) tests/check_flow.tcl
 	DESIGN=mau $(LAYOUT_RUN) tests/check_flow.tcl
 	DESIGN=mau_slice STAGE=route $(LAYOUT_RUN) tests/check_flow.tcl
 	DESIGN=mau STAGE=route $(LAYOUT_RUN) tests/check_flow.tcl
+	DESIGN=mau_slice STAGE=final $(LAYOUT_RUN) tests/check_flow.tcl
+	DESIGN=mau STAGE=final $(LAYOUT_RUN) tests/check_flow.tcl
 
 early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 	signoff run signoff/mau_slice.toml --early $(SLICE_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau_slice.early
 	signoff run signoff/mau.toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau.early
+
+# SIGN-OFF
+# Every level rebuilt to GDS, the sign-off command on the slice and then on
+# the top, and the project's own checks. Each runs even when one before it
+# fails, and the target fails if any did.
+SIGNOFF_RUNS := $(BUILD)/signoff
+OWN_CHECKS := check-floorplan flow-check check-final flat-timing scan-shift reset-x
+
+.PHONY: signoff bumps
+signoff: final abstract-top
+	status=0; \
+	signoff run signoff/mau_slice.toml --out $(SIGNOFF_RUNS)/mau_slice || status=1; \
+	signoff run signoff/mau.toml --out $(SIGNOFF_RUNS)/mau || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# The IR analysis feeds the top from its bumps, which stand on the M9
+# straps. The points are written from the final DEF into the top's
+# configuration.
+bumps: $(TOP_DIR)/6_final.def
+	$(PYTHON_EXE) signoff/bumps.py $< signoff/mau_bumps.toml
+

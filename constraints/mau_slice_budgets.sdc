@@ -23,7 +23,7 @@ set_input_delay {*}$outside -max 480 [get_ports hdr_in_data*]
 set_input_delay {*}$outside -min 0 [get_ports hdr_in_data*]
 
 # Top registers to clock gates and the key select register
-set control_inputs [get_ports {hdr_in_enable hdr_in_write rst_n act_slice* key_sel* key_write}]
+set control_inputs [get_ports {hdr_in_enable hdr_in_write rst_n act_slice* act_valid key_sel* key_write}]
 set_input_delay {*}$outside -max 300 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
@@ -40,7 +40,7 @@ set_output_delay {*}$outside -max 420 [get_ports hit_*]
 set_output_delay {*}$outside -min 0 [get_ports hit_*]
 
 # Action words, edge 10
-set action_inputs [get_ports {act_valid act_hit* act_word0* act_word1*}]
+set action_inputs [get_ports {act_hit* act_word0* act_word1*}]
 set_input_delay {*}$outside -max 450 $action_inputs
 set_input_delay {*}$outside -min 0 $action_inputs
 

@@ -733,7 +733,7 @@ logic. Hold budgets are 0 ps on every port.
      - 480
      - 
      - 209
-   * - ``hdr_in_enable``, ``hdr_in_write``, ``rst_n``, ``act_slice``
+   * - ``hdr_in_enable``, ``hdr_in_write``, ``rst_n``, ``act_slice``, ``act_valid``
      - top register to clock gates
      - 300
      - 
@@ -758,7 +758,7 @@ logic. Hold budgets are 0 ps on every port.
      - 
      - 420
      - 269
-   * - ``act_*``
+   * - ``act_hit``, ``act_word0``, ``act_word1``
      - edge 10
      - 450
      - 
@@ -777,3 +777,9 @@ logic. Hold budgets are 0 ps on every port.
 The slice share is the period less the budget and the 20 ps setup
 uncertainty. The top's share of each crossing is the budget less its own
 wiring and logic.
+
+``act_valid`` enables the clock gates of the header buffer head and of the
+action stage. A gate's clock arrives ahead of its registers by the depth of
+the tree behind it (about 190 ps in the first routed slice), so
+``act_valid`` has the 300 ps budget of the other clock-gate inputs. It
+leaves a register of the fetch stage directly, so the top can meet it.

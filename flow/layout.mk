@@ -7,10 +7,12 @@ LAYOUT_COMMON := flow/setup.tcl flow/$$*.tcl tools/tools.mk
 layout = DESIGN=$(1) $(LAYOUT_RUN) $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
-.PHONY: layout layout-slice layout-top abstract-slice pictures check-floorplan readme-picture \
+.PHONY: layout layout-slice layout-top abstract-slice abstract-top final final-slice final-top pictures check-floorplan readme-picture \
   route route-slice route-top
 .PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_scan.odb $(LAYOUT_BUILD)/%/3_pdn.odb $(LAYOUT_BUILD)/%/4_place.odb \
-  $(LAYOUT_BUILD)/%/5_cts.odb $(LAYOUT_BUILD)/%/6_route.odb
+  $(LAYOUT_BUILD)/%/5_cts.odb $(LAYOUT_BUILD)/%/6_route.odb $(LAYOUT_BUILD)/%/6_eco.odb $(LAYOUT_BUILD)/%/6_final.odb \
+  $(LAYOUT_BUILD)/%/6_final.def $(LAYOUT_BUILD)/%/6_final.v $(LAYOUT_BUILD)/%/6_final.spef $(LAYOUT_BUILD)/%/6_final.gds \
+  $(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v
 .SECONDEXPANSION:
 
 layout: layout-slice layout-top
@@ -47,20 +49,59 @@ $(LAYOUT_BUILD)/%/6_route.odb: $(LAYOUT_BUILD)/%/5_cts.odb flow/route.tcl constr
 
 $(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v: $(LAYOUT_BUILD)/%/6_route.odb ;
 
-# SLICE VIEWS
-# The top places the slice as a block, from its placed abstract.
-abstract-slice: $(LAYOUT_BUILD)/mau_slice/mau_slice.lef $(LAYOUT_BUILD)/mau_slice/mau_slice_ss.lib \
-  $(LAYOUT_BUILD)/mau_slice/mau_slice_ff.lib $(LAYOUT_BUILD)/mau_slice/mau_slice_tt.lib
+# ROUTED REPAIR
+# The last misses are repaired on the routed database with extracted wires.
+$(LAYOUT_BUILD)/%/6_eco.odb: $(LAYOUT_BUILD)/%/6_route.odb flow/eco.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
+	$(call layout,$*,flow/eco.tcl,$(LAYOUT_BUILD)/$*/6_eco.log)
 
-$(LAYOUT_BUILD)/mau_slice/mau_slice.lef $(LAYOUT_BUILD)/mau_slice/mau_slice_ss.lib &: $(LAYOUT_BUILD)/mau_slice/4_place.odb flow/abstract.tcl \
+# FILL AND GDS
+# The final stage fills the rows and writes the database, DEF, netlists and
+# parasitics. The GDS merges the cells' and the slices' layouts into it.
+final: final-slice final-top
+final-slice: $(LAYOUT_BUILD)/mau_slice/6_final.gds
+final-top: $(LAYOUT_BUILD)/mau/6_final.gds
+
+$(LAYOUT_BUILD)/%/6_final.odb: $(LAYOUT_BUILD)/%/6_eco.odb flow/final.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+	$(call layout,$*,flow/final.tcl,$(LAYOUT_BUILD)/$*/6_final.log)
+
+$(LAYOUT_BUILD)/%/6_final.def $(LAYOUT_BUILD)/%/6_final.v $(LAYOUT_BUILD)/%/6_final.spef: $(LAYOUT_BUILD)/%/6_final.odb ;
+
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_EMPTY_ALLOWED := fakeram fakeregfile
+
+gds_lefs = $(TECH_LEF) $(CELL_LEFS) $(if $(filter mau_slice,$(1)),$(SLICE_MACRO_LEFS),$(TOP_MACRO_LEFS) $(LAYOUT_BUILD)/mau_slice/mau_slice.lef)
+gds_layouts = $(CELL_GDS) $(if $(filter mau,$(1)),$(LAYOUT_BUILD)/mau_slice/6_final.gds)
+
+$(LAYOUT_BUILD)/%/6_final.gds: $(LAYOUT_BUILD)/%/6_final.def flow/gds.py
+	GDS_LEFS='$(call gds_lefs,$*)' GDS_LAYOUTS='$(call gds_layouts,$*)' GDS_EMPTY_ALLOWED='$(GDS_EMPTY_ALLOWED)' \
+	  $(PYTHON_EXE) flow/gds.py $* $< $@ > $(LAYOUT_BUILD)/$*/6_final_gds.log 2>&1 || { cat $(LAYOUT_BUILD)/$*/6_final_gds.log; rm -f $@; exit 1; }
+
+$(LAYOUT_BUILD)/mau/6_final.gds: $(LAYOUT_BUILD)/mau_slice/6_final.gds
+
+# VIEWS
+# Each level's LEF and Liberty come from its final database and
+# parasitics, one corner a session. The top places and times the slice by
+# them.
+views = $(LAYOUT_BUILD)/$(1)/$(1).lef $(foreach corner,ss ff tt,$(LAYOUT_BUILD)/$(1)/$(1)_$(corner).lib)
+
+abstract-slice: $(call views,mau_slice)
+abstract-top: $(call views,mau)
+
+$(LAYOUT_BUILD)/mau_slice/mau_slice.lef: $(LAYOUT_BUILD)/mau_slice/6_final.odb flow/abstract.tcl
+	VIEW=lef $(call layout,mau_slice,flow/abstract.tcl,$(LAYOUT_BUILD)/mau_slice/abstract_lef.log)
+
+$(LAYOUT_BUILD)/mau/mau.lef: $(LAYOUT_BUILD)/mau/6_final.odb flow/abstract.tcl
+	VIEW=lef $(call layout,mau,flow/abstract.tcl,$(LAYOUT_BUILD)/mau/abstract_lef.log)
+
+$(LAYOUT_BUILD)/mau_slice/mau_slice_%.lib: $(LAYOUT_BUILD)/mau_slice/6_final.odb $(LAYOUT_BUILD)/mau_slice/6_final.spef flow/abstract.tcl \
     constraints/mau_slice_view.sdc constraints/mau_slice_budgets.sdc
-	$(call layout,mau_slice,flow/abstract.tcl,$(LAYOUT_BUILD)/mau_slice/abstract_ss.log)
+	VIEW=lib CORNER=$* $(call layout,mau_slice,flow/abstract.tcl,$(LAYOUT_BUILD)/mau_slice/abstract_$*.log)
 
-$(LAYOUT_BUILD)/mau_slice/mau_slice_%.lib: $(LAYOUT_BUILD)/mau_slice/4_place.odb flow/abstract.tcl \
-    constraints/mau_slice_view.sdc constraints/mau_slice_budgets.sdc
-	CORNER=$* $(call layout,mau_slice,flow/abstract.tcl,$(LAYOUT_BUILD)/mau_slice/abstract_$*.log)
+$(LAYOUT_BUILD)/mau/mau_%.lib: $(LAYOUT_BUILD)/mau/6_final.odb $(LAYOUT_BUILD)/mau/6_final.spef flow/abstract.tcl \
+    constraints/mau_view.sdc constraints/mau_budgets.sdc
+	VIEW=lib CORNER=$* $(call layout,mau,flow/abstract.tcl,$(LAYOUT_BUILD)/mau/abstract_$*.log)
 
-$(LAYOUT_BUILD)/mau/1_floorplan.odb: $(LAYOUT_BUILD)/mau_slice/mau_slice.lef $(LAYOUT_BUILD)/mau_slice/mau_slice_ss.lib
+$(LAYOUT_BUILD)/mau/1_floorplan.odb: $(call views,mau_slice)
 
 # PICTURES
 # The router draws nothing, so OpenROAD's viewer draws from the DEF.

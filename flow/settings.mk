@@ -39,6 +39,10 @@ CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag
 SLICE_MACRO_LEFS := $(foreach macro,$(SLICE_MACROS),$(LEF_DIR)/$(macro).lef)
 TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef)
 
+# GDS
+# A Python with the klayout module streams the GDS.
+PYTHON_EXE ?= python3
+
 # RUNS
 THREADS := 8
 

@@ -24,6 +24,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# Bits 43:32 of each instruction are zero in the format, so the slice
+# reads none of them.
+[[allow]]
+what = "unread_input"
+names = [
+  "act_word0[32]", "act_word0[33]", "act_word0[34]", "act_word0[35]", "act_word0[36]", "act_word0[37]",
+  "act_word0[38]", "act_word0[39]", "act_word0[40]", "act_word0[41]", "act_word0[42]", "act_word0[43]",
+  "act_word0[96]", "act_word0[97]", "act_word0[98]", "act_word0[99]", "act_word0[100]", "act_word0[101]",
+  "act_word0[102]", "act_word0[103]", "act_word0[104]", "act_word0[105]", "act_word0[106]", "act_word0[107]",
+  "act_word0[160]", "act_word0[161]", "act_word0[162]", "act_word0[163]", "act_word0[164]", "act_word0[165]",
+  "act_word0[166]", "act_word0[167]", "act_word0[168]", "act_word0[169]", "act_word0[170]", "act_word0[171]",
+  "act_word0[224]", "act_word0[225]", "act_word0[226]", "act_word0[227]", "act_word0[228]", "act_word0[229]",
+  "act_word0[230]", "act_word0[231]", "act_word0[232]", "act_word0[233]", "act_word0[234]", "act_word0[235]",
+  "act_word1[32]", "act_word1[33]", "act_word1[34]", "act_word1[35]", "act_word1[36]", "act_word1[37]",
+  "act_word1[38]", "act_word1[39]", "act_word1[40]", "act_word1[41]", "act_word1[42]", "act_word1[43]",
+  "act_word1[96]", "act_word1[97]", "act_word1[98]", "act_word1[99]", "act_word1[100]", "act_word1[101]",
+  "act_word1[102]", "act_word1[103]", "act_word1[104]", "act_word1[105]", "act_word1[106]", "act_word1[107]",
+  "act_word1[160]", "act_word1[161]", "act_word1[162]", "act_word1[163]", "act_word1[164]", "act_word1[165]",
+  "act_word1[166]", "act_word1[167]", "act_word1[168]", "act_word1[169]", "act_word1[170]", "act_word1[171]",
+  "act_word1[224]", "act_word1[225]", "act_word1[226]", "act_word1[227]", "act_word1[228]", "act_word1[229]",
+  "act_word1[230]", "act_word1[231]", "act_word1[232]", "act_word1[233]", "act_word1[234]", "act_word1[235]",
+]
+reason = "bits 43:32 of every instruction slot are zero by the instruction format (Interface note, section Instruction)"
+
 # SLICE PORT BUDGETS
 # Derived in the Interface note, section Port budgets, and used unchanged by all four instances.
 [[timing.port]]
@@ -53,6 +77,11 @@ input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "key_sel*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "act_valid"
 modes = ["func"]
 input_ns = [0.0, 0.300]
 

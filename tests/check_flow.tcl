@@ -2,22 +2,24 @@ source flow/setup.tcl
 
 # STAGE
 # place checks the placed database with estimated wires and ideal clocks,
-# route the routed one with its extracted parasitics and built tree.
+# route the routed one with its extracted parasitics and built tree, and
+# final the filled database after the routed repair.
 set stage place
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
-set database [dict get {place 4_place.odb route 6_route.odb} $stage]
+set database [dict get {place 4_place.odb route 6_route.odb final 6_final.odb} $stage]
+set routed [expr {$stage ne "place"}]
 set database $build_dir/$database
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
 read_db $database
-if {$stage eq "route"} {
+if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$design.sdc
-if {$stage eq "route"} {
+if {$routed} {
   set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
@@ -47,8 +49,8 @@ close $handle
 proc listed {check} {
   global pending design stage
   set key flow_${design}_$check
-  if {$stage eq "route"} {
-    set key flow_${design}_route_$check
+  if {$stage ne "place"} {
+    set key flow_${design}_${stage}_$check
   }
   return [expr {[lsearch -exact $pending $key] >= 0}]
 }
@@ -106,8 +108,8 @@ foreach net {VDD VSS} {
 
 # SLACK
 # The kit's Liberty gives times in ps.
-if {$stage eq "route"} {
-  read_spef $build_dir/6_route.spef
+if {$routed} {
+  read_spef $build_dir/[file rootname [file tail $database]].spef
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -119,20 +121,22 @@ if {$stage eq "route"} {
 set worst [format %.1f [sta::worst_slack -max]]
 judge setup $worst "worst setup slack $worst ps after $stage at SS"
 
-if {$stage eq "route"} {
+if {$routed} {
   set worst_hold [format %.1f [sta::worst_slack -min]]
-  judge hold $worst_hold "worst hold slack $worst_hold ps after route at SS"
+  judge hold $worst_hold "worst hold slack $worst_hold ps after $stage at SS"
 
   # ROUTER DRC
-  # The last count that detailed routing printed in its log.
+  # The last count that detailed routing printed in the stage's log. The
+  # routed repair routes again in each round it keeps.
   set violations -1
-  set handle [open $build_dir/6_route.log]
+  set route_log [dict get {route 6_route.log final 6_eco.log} $stage]
+  set handle [open $build_dir/$route_log]
   foreach line [split [read $handle] "\n"] {
     regexp {Number of violations = ([0-9]+)} $line -> violations
   }
   close $handle
   if {$violations < 0} {
-    verdict drc 0 "no violation count in $build_dir/6_route.log"
+    verdict drc 0 "no violation count in $build_dir/$route_log"
   } else {
     judge drc [expr {-$violations}] "$violations router violations"
   }
