@@ -6,8 +6,8 @@ EQUIVALENCE := eqcheck
 
 # A layout stage: the script runs in batch and exits. The routed repair
 # of the ECO stage uses the router's own command, from a hook here.
-LAYOUT_RUN = ECO_REPAIR=tools/hooks/eco_repair.tcl $(LAYOUT) -exit -no_splash -threads $(THREADS)
-LAYOUT_HOOKS := tools/hooks/eco_repair.tcl
+LAYOUT_RUN = ECO_REPAIR=tools/hooks/eco_repair.tcl CLOCK_TREE_OPTIONS=tools/hooks/clock_tree_options.tcl $(LAYOUT) -exit -no_splash -threads $(THREADS)
+LAYOUT_HOOKS := tools/hooks/eco_repair.tcl tools/hooks/clock_tree_options.tcl
 
 # Versions go into every stage's hash, so a new tool reruns the stage.
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
