@@ -36,7 +36,11 @@ set_wire_rc -clock -layer M5
 if {[info exists signal_wire_layer]} {
   set_wire_rc -signal -layer $signal_wire_layer
 }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set clock_layers M4-$max_routing_layer
+if {[info exists clock_trunk_layers]} {
+  set clock_layers $clock_trunk_layers
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # SCAN ENABLE TREE
 # Repair left scan_en as chains of buffers, far too slow for the enable to
@@ -116,8 +120,315 @@ buffer_ports
 detailed_placement
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew
+# Options of the tree builder beyond OpenROAD's own come from the tools'
+# hook, if there is one.
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  source $::env(CLOCK_TREE_OPTIONS)
+}
+# At the top the slice taps hang on a trunk of placed inverters, balanced by
+# construction, and the top's own sinks get trees of their own on branches of
+# that trunk. The tree builder is given only the nets below the branches, as
+# it would otherwise buffer the trunk again.
+if {[info exists clock_trunk_cell]} {
+  proc pin_of {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+
+  proc centroid {iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+
+  # The resizer inserts buffers only, so the inverters are wired by hand.
+  proc insert_inverter {cell loads location name} {
+    set block [ord::get_db_block]
+    set input [[lindex $loads 0] getNet]
+    place_inst -name $name -cell $cell -location $location
+    set inst [$block findInst $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+  }
+
+  proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+  }
+
+  # Sinks by branch
+  set clock_net [[$block findBTerm clk] getNet]
+  set divider_cells {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells] {
+        lappend divider_cells [get_full_name $cell]
+      }
+    }
+  }
+  set taps {}
+  set divider_pins {}
+  set register_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $memory_macros} {
+      lappend taps $iterm
+    } elseif {[$inst getName] in $divider_cells} {
+      lappend divider_pins $iterm
+    } else {
+      lappend register_pins $iterm
+    }
+  }
+  set tap_master [[[lindex $taps 0] getInst] getMaster]
+  lassign [centroid $taps] center_x center_y
+  puts [format "clock trunk: %d taps around %.1f %.1f, %d top sinks, %d divider pins" \
+    [llength $taps] $center_x $center_y [llength $register_pins] [llength $divider_pins]]
+
+  # Taps and splits
+  # Each tap inverter stands just inside the band beside its slice pin, and
+  # one split inverter in the middle of the band drives the two taps of a row.
+  set south_inputs {}
+  set north_inputs {}
+  set trunk_cells {}
+  foreach iterm $taps {
+    lassign [centroid [list $iterm]] x y
+    if {$y < $center_y} {
+      set south_y [expr {$y + $clock_trunk_inset}]
+      set tap [insert_inverter $clock_trunk_cell [list $iterm] [list $x $south_y] clock_tap_[llength $trunk_cells]]
+      lappend south_inputs [$tap findITerm A]
+    } else {
+      set north_y [expr {$y - $clock_trunk_inset}]
+      set tap [insert_inverter $clock_trunk_cell [list $iterm] [list $x $north_y] clock_tap_[llength $trunk_cells]]
+      lappend north_inputs [$tap findITerm A]
+    }
+    lappend trunk_cells $tap
+  }
+  set south_split [insert_inverter $clock_trunk_cell $south_inputs [list $center_x $south_y] clock_south_split]
+  set north_split [insert_inverter $clock_trunk_cell $north_inputs [list $center_x $north_y] clock_north_split]
+  lappend trunk_cells $south_split $north_split
+
+  # Roots of the top's trees
+  set register_root [insert_buffer -buffer_cell $clock_branch_buffer \
+    -load_pins [lmap iterm $register_pins {pin_of $iterm}] -location [centroid $register_pins] \
+    -buffer_name clock_register_root -net_name clock_register_root]
+  set divider_root [insert_buffer -buffer_cell $clock_branch_buffer \
+    -load_pins [lmap iterm $divider_pins {pin_of $iterm}] -location [centroid $divider_pins] \
+    -buffer_name clock_divider_root -net_name clock_divider_root]
+  set branch [insert_buffer -buffer_cell $clock_branch_buffer \
+    -load_pins [list [get_pins [get_name $register_root]/A] [get_pins [get_name $divider_root]/A]] \
+    -location [list $center_x $center_y] -buffer_name clock_branch -net_name clock_branch]
+
+  # Trunk
+  # The trunk runs up the west strip, east along the band and up to the
+  # center. Its inverters stand at even steps from the port to the center,
+  # and their count is even so that every branch keeps the port's phase.
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  set lane_y [expr {($south_y + $center_y) / 2.0}]
+  set corners [list [list $port_x $port_y] [list $port_x $lane_y] [list $center_x $lane_y] [list $center_x $center_y]]
+  set length 0.0
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  set segments [expr {int(ceil($length / $clock_trunk_step))}]
+  if {$segments % 2 == 0} {
+    incr segments
+  }
+  # Two inverters at the center share the load of the long wires to the
+  # split rows.
+  set center_south [insert_inverter $clock_trunk_cell [list [$south_split findITerm A]] \
+    [list $center_x $center_y] clock_center_south]
+  set center_north [insert_inverter $clock_trunk_cell [list [$north_split findITerm A] [[sta::sta_to_db_inst $branch] findITerm A]] \
+    [list $center_x $center_y] clock_center_north]
+  lappend trunk_cells $center_south $center_north
+  for {set stage [expr {$segments - 1}]} {$stage >= 0} {incr stage -1} {
+    set distance [expr {$length * $stage / $segments}]
+    lassign [lindex $corners end] x y
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+      set span [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+      if {$distance <= $span} {
+        set fraction [expr {$span > 0 ? $distance / $span : 0.0}]
+        set x [expr {[lindex $start 0] + $fraction * ([lindex $end 0] - [lindex $start 0])}]
+        set y [expr {[lindex $start 1] + $fraction * ([lindex $end 1] - [lindex $start 1])}]
+        break
+      }
+      set distance [expr {$distance - $span}]
+    }
+    set loads {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lappend trunk_cells [insert_inverter $clock_trunk_cell $loads [list $x $y] clock_trunk_$stage]
+  }
+  puts [format "clock trunk: %.1f um from the port to the center in %d segments" $length $segments]
+
+  # Double spacing takes most of the coupling off the long trunk wires. The
+  # router keeps the default width whatever a rule asks, so none is asked.
+  create_ndr -name clock_trunk -spacing *2 -width *1
+  foreach cell $trunk_cells {
+    assign_ndr -ndr clock_trunk -net [[[$cell findITerm Y] getNet] getName]
+  }
+  global_connect
+  detailed_placement
+
+  # Trees below the roots
+  # A tree built on the root nets together with the gated nets beneath them
+  # leaves the gated branches unbalanced, so the gated nets get their trees
+  # first and the root trees are then balanced against them.
+  set root_nets [list [get_nets -of_objects [get_pins [get_name $register_root]/Y]]]
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      lappend root_nets [get_nets -of_objects [get_property $clock sources]]
+    }
+  }
+  set gated_nets {}
+  foreach net $root_nets {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_clock_gate]} {
+        lappend gated_nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+      }
+    }
+  }
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {get_name $net}] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
+  clock_tree_synthesis -clk_nets [lmap net $root_nets {get_name $net}] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
+
+  # BRANCH DELAYS
+  # A slice register sees its tap plus the slice's own insertion, which the
+  # slice's timing view gives as its earliest and latest clock tree path
+  # (at a sharp edge). The top's registers are delayed towards the middle of
+  # that range. Pads stop short of it rather than pass it, so that the top's
+  # registers stay ahead of the slices' latest and never set the insertion.
+  foreach cell [get_lib_cells */[$tap_master getName]] {
+    if {[get_property $cell filename] in [dict get $macro_libs SS]} {
+      set view [get_property $cell filename]
+    }
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set insertion 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type\\s*:\\s*$type\\s*;\\s*cell_rise\\s*\\(\[^)\]*\\)\\s*.\\s*values\\s*\\(\\s*\"(\[0-9.\]+)" $text -> value]} {
+      error "no $type for [$tap_master getName] in $view"
+    }
+    set insertion [expr {$insertion + $value / 2.0}]
+  }
+  unset text
+
+  proc add_pad {root} {
+    global clock_delay_buffer
+    set pad [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [get_pins [get_name $root]/A]] \
+      -location [centroid [list [[sta::sta_to_db_inst $root] findITerm A]]] \
+      -buffer_name [get_name $root]_delay -net_name [get_name $root]_delay]
+    estimate_parasitics -placement
+    sta::sta_to_db_inst $pad
+  }
+
+  # remove_buffers is not used here, as it strips every buffer when its
+  # argument matches nothing.
+  proc remove_pad {pad} {
+    set output [[$pad findITerm Y] getNet]
+    set input [[$pad findITerm A] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $pad
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  }
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set config_names {}
+  foreach pin [all_registers -rise_clock [get_clocks cfg_clk] -edge_triggered -clock_pins] {
+    lappend config_names [get_full_name $pin]
+  }
+  set core_pins {}
+  set config_pins {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_full_name $cell] in $divider_cells} {
+      continue
+    }
+    if {[get_full_name $pin] in $config_names} {
+      lappend config_pins $pin
+    } else {
+      lappend core_pins $pin
+    }
+  }
+  set tap_arrival [mean_arrival [lmap iterm $taps {pin_of $iterm}]]
+  set target [expr {$tap_arrival + $insertion}]
+  set pads {}
+  while {[mean_arrival $core_pins] < $target} {
+    set pad [add_pad $register_root]
+    if {[mean_arrival $core_pins] > $target} {
+      remove_pad $pad
+      break
+    }
+    lappend pads $pad
+  }
+  puts [format "clock branch: taps at %.1f ps, slice insertion %.1f ps, top registers at %.1f ps after %d delay buffers" \
+    $tap_arrival $insertion [mean_arrival $core_pins] [llength $pads]]
+
+  # The config clock sinks are brought level with the top's registers, so
+  # that paths between the two clocks see no skew. The divider register is
+  # then clocked about 300 ps ahead of every other register.
+  set level [mean_arrival $core_pins]
+  set divider_pads 0
+  while {[mean_arrival $config_pins] < $level} {
+    set pad [add_pad $divider_root]
+    if {[mean_arrival $config_pins] > $level} {
+      remove_pad $pad
+      break
+    }
+    lappend pads $pad
+    incr divider_pads
+  }
+  puts [format "clock divider: config sinks at %.1f ps after %d delay buffers, divider clocked at %.1f ps" \
+    [mean_arrival $config_pins] $divider_pads [mean_arrival [lmap iterm $divider_pins {pin_of $iterm}]]]
+  detailed_placement
+
+  # Repair must keep the trunk and the branch delays as built.
+  set_dont_touch [get_nets [$clock_net getName]]
+  foreach cell [concat $trunk_cells $pads [lmap root [list $register_root $divider_root $branch] {sta::sta_to_db_inst $root}]] {
+    set_dont_touch [get_cells [$cell getName]]
+    set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
+  }
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
+}
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival once the tree is built.

@@ -41,7 +41,7 @@ route: route-slice route-top
 route-slice: $(LAYOUT_BUILD)/mau_slice/6_route.odb
 route-top: $(LAYOUT_BUILD)/mau/6_route.odb
 
-$(LAYOUT_BUILD)/%/5_cts.odb: $(LAYOUT_BUILD)/%/4_place.odb flow/cts.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+$(LAYOUT_BUILD)/%/5_cts.odb: $(LAYOUT_BUILD)/%/4_place.odb flow/cts.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	$(call layout,$*,flow/cts.tcl,$(LAYOUT_BUILD)/$*/5_cts.log)
 
 $(LAYOUT_BUILD)/%/6_route.odb: $(LAYOUT_BUILD)/%/5_cts.odb flow/route.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)

@@ -65,6 +65,12 @@ set clock_root_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_max_slew 50
 set clock_max_skew 40
+set clock_trunk_cell INVx11_ASAP7_75t_L
+set clock_trunk_step 100    ;# longest trunk segment, um
+set clock_trunk_inset 3.0   ;# taps and splits stand this far into the band
+set clock_trunk_layers M6-M7  ;# where the router takes the long clock wires
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set memory_macros [list $bank_macro $context_macro]
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_loads 24
