@@ -18,14 +18,26 @@ set_load 40 [get_ports hdr_out_data*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# HOLD BUDGETS
+# An input launched by a top register changes no earlier than that
+# register's least clock-to-output at FF (26 ps) after the mean arrival,
+# and one fed from a top port no earlier than the top's port buffer. The
+# top's side of each is timed flat.
+set after_register 20
+set after_port 10
+
 # Header in, edge 0
 set_input_delay {*}$outside -max 480 [get_ports hdr_in_data*]
-set_input_delay {*}$outside -min 0 [get_ports hdr_in_data*]
+set_input_delay {*}$outside -min $after_port [get_ports hdr_in_data*]
 
 # Top registers to clock gates and the key select register
 set control_inputs [get_ports {hdr_in_enable hdr_in_write rst_n act_slice* act_valid key_sel* key_write}]
 set_input_delay {*}$outside -max 300 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $after_register [get_ports {hdr_in_enable hdr_in_write act_slice* act_valid key_sel* key_write}]
+
+# In test mode the slice reset comes from the top's pin through the reset
+# select, so it has only a port's hold budget.
+set_input_delay {*}$outside -min $after_port [get_ports rst_n]
 
 # Key candidates, edge 1
 set_output_delay {*}$outside -max 330 [get_ports key_cand*]
@@ -33,7 +45,7 @@ set_output_delay {*}$outside -min 0 [get_ports key_cand*]
 
 # Probe, edge 4
 set_input_delay {*}$outside -max 400 [get_ports probe_*]
-set_input_delay {*}$outside -min 0 [get_ports probe_*]
+set_input_delay {*}$outside -min $after_register [get_ports probe_*]
 
 # Hit, edge 7
 set_output_delay {*}$outside -max 420 [get_ports hit_*]
@@ -42,13 +54,13 @@ set_output_delay {*}$outside -min 0 [get_ports hit_*]
 # Action words, edge 10
 set action_inputs [get_ports {act_hit* act_word0* act_word1*}]
 set_input_delay {*}$outside -max 450 $action_inputs
-set_input_delay {*}$outside -min 0 $action_inputs
+set_input_delay {*}$outside -min $after_register $action_inputs
 
 # Header out
 set_output_delay {*}$outside -max 460 [get_ports hdr_out_data*]
 set_output_delay {*}$outside -min 0 [get_ports hdr_out_data*]
 set_input_delay {*}$outside -max 540 [get_ports out_ready]
-set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set_input_delay {*}$outside -min $after_port [get_ports out_ready]
 
 # Scan
 set_input_delay {*}$outside -max 300 [get_ports scan_in*]

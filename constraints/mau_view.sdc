@@ -13,6 +13,12 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# SLEW LIMIT
+# The SRAM views carry no pin limit that the timer applies, and a write data
+# net routed round the pin channels reached 1.5 ns at a macro pin. The cells'
+# own 320 ps limit is set for the whole design, macro pins included.
+set_max_transition 320 [current_design]
+
 source constraints/mau_budgets.sdc
 
 # CONFIG INTERFACE

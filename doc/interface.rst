@@ -696,7 +696,16 @@ Port budgets
 Budgets count from the mean clock arrival at the registers of the level
 (``at_mean_arrival``). The slice budgets are the same for all four
 instances; the top keeps the remainder of each crossing for its wiring and
-logic. Hold budgets are 0 ps on every port.
+logic.
+
+Hold budgets count from the same mean arrival. An input that a top register
+launches keeps its old value for at least 20 ps, the least clock-to-output
+of an LVT flop at FF (26 ps) less some margin. An input fed from a top port
+(``hdr_in_data``, ``out_ready``, and ``rst_n``, which comes from the pin in
+test mode) keeps it for at least 10 ps, the top's port buffer. Every other
+port, and every output, has a hold budget of 0 ps. Without these budgets the
+slice padded its action word inputs with delay cells for hold at FF, which
+then cost their setup at SS. Flat timing checks the top's side.
 
 .. list-table::
    :header-rows: 1

@@ -50,45 +50,46 @@ reason = "bits 43:32 of every instruction slot are zero by the instruction forma
 
 # SLICE PORT BUDGETS
 # Derived in the Interface note, section Port budgets, and used unchanged by all four instances.
+# Hold budgets are 20 ps on inputs that a top register launches and 10 ps on those fed from a top port.
 [[timing.port]]
 name = "hdr_in_data*"
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.010, 0.480]
 
 [[timing.port]]
 name = "key_write"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.010, 0.300]
 
 [[timing.port]]
 name = "hdr_in_enable"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "hdr_in_write"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "key_sel*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "act_valid"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "act_slice*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "key_cand*"
@@ -98,7 +99,7 @@ output_ns = [0.0, 0.330]
 [[timing.port]]
 name = "probe_*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.020, 0.400]
 
 [[timing.port]]
 name = "hit_*"
@@ -108,7 +109,7 @@ output_ns = [0.0, 0.420]
 [[timing.port]]
 name = "act_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.020, 0.450]
 
 [[timing.port]]
 name = "hdr_out_data*"
@@ -118,7 +119,7 @@ output_ns = [0.0, 0.460]
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.010, 0.540]
 driver = "BUFx6f_ASAP7_75t_L"
 
 [[timing.port]]
