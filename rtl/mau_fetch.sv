@@ -165,11 +165,13 @@ module mau_fetch (
     assign row_select1 = second_pending | ((head.address[1][2:0] == bank) & ((head.address[0][2:0] != bank) | ~head.fetch[0]));
     assign bank_row = row_select1 ? head.address[1][10:3] : head.address[0][10:3];
 
+    // A slot that issues on the first edge of a core reset gets no
+    // completion, so it must not write either.
     mau_sram_256x256 u_bank (
       .clk          (clk),
       .test_enable  (test_enable),
       .chip_enable  (select0 | select1),
-      .write_enable (head.action),
+      .write_enable (head.action & rst_n),
       .address      (bank_row),
       .write_data   (slot_word),
       .read_data    (bank_data[bank])

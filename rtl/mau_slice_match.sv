@@ -78,11 +78,13 @@ module mau_slice_match
                         & (request_row[8] == 1'(HALF))
                         & (~request_write | (request_way == 2'(WAY)));
 
+    // An entry write on the first edge of a core reset would land with no
+    // completion, so the reset holds it off.
     mau_sram_256x128 u_sram (
       .clk          (clk),
       .test_enable  (test_enable),
       .chip_enable  (macro_enable),
-      .write_enable (request_write),
+      .write_enable (request_write & rst_n),
       .address      (request_row[7:0]),
       .write_data   (entry_write_data),
       .read_data    (read_data[macro])
