@@ -125,10 +125,11 @@ Top-level ports
      - Scan chain outputs
 
 The AXI ports have no ``awprot`` or ``arprot``. ``cfg_clk`` is not a port:
-it is ``clk`` divided by two inside the block, and its rising edge follows
-the ``clk`` edge at which ``cfg_phase`` was sampled 1. The pipe toggles
-``cfg_phase`` at every ``clk`` edge, so ``cfg_clk`` rises on the same
-``clk`` edge as the fabric's config clock. The AXI port budgets are then
+it is ``clk`` divided by two inside the block, and it rises on the ``clk``
+edge after one at which ``cfg_phase`` was sampled 0. The pipe toggles
+``cfg_phase`` at every ``clk`` edge, 1 in the cycle before each rising edge
+of the fabric's config clock, so ``cfg_clk`` rises on the same ``clk`` edge
+as the fabric's config clock. The AXI port budgets are then
 valid against the fabric's clock as well as against ``cfg_clk``.
 
 Header interface

@@ -368,12 +368,14 @@ There are two clocks, and no asynchronous clocks.
 * ``cfg_clk`` is ``clk`` divided by two inside the block, at 1,418 ps
   (705 MHz). It is not a port.
 
-The divider register samples ``cfg_phase`` at every ``clk`` edge, and its
-output drives ``cfg_clk`` through the clock mux. The pipe drives
+A register beside the pin samples ``cfg_phase`` at every ``clk`` edge, and
+the divider register takes the inverse of that sample. Its output drives
+``cfg_clk`` through the clock mux. The pipe drives
 ``cfg_phase`` to 1 in the ``clk`` cycle before each rising edge of the
 fabric's config clock, so it toggles at every ``clk`` edge. ``cfg_clk``
-rises on the edge where ``cfg_phase`` was sampled 1, which is the edge on
-which the fabric's config clock rises, so every stage's ``cfg_clk`` is in
+rises on the edge after one where ``cfg_phase`` was sampled 0. As the
+pipe toggles it, that is the edge where ``cfg_phase`` is 1 and on which the
+fabric's config clock rises, so every stage's ``cfg_clk`` is in
 phase with the fabric. The AXI budgets then hold against the fabric's clock
 as well as against ``cfg_clk``, and the testbench drives the AXI side from a
 fabric clock of its own with ``cfg_phase`` derived as above.
@@ -601,12 +603,31 @@ Clock tree
   flat.
 * The trunk runs from the pin up the west strip to the band and along it.
   The slice taps are on the slices' north edges.
-* The top delivers each slice tap about one slice insertion (about 200 ps,
-  an estimate) ahead of its own registers, so that slice and top registers
+* The top delivers each slice tap about one slice insertion (about 300 ps
+  at SS) ahead of its own registers, so that slice and top registers
   see the same mean arrival and the port budgets hold.
 * Macro clock pins hang on the register tree.
 * Flops and clock buffers are LVT. SLVT is used only where repair needs it,
   at most 25% of the cells of each level.
+
+The trunk is built of placed INVx11 inverters, an even number on every
+branch, on M6 and M7 with double spacing. It runs 481 um from the pin to the
+centre of the four taps in segments of at most 100 um, splits once for each
+row of slices, and ends in one tap inverter beside each slice's clock pin,
+so the four taps are equally far from the pin. The slice's own tree takes
+about 300 to 340 ps from its pin to its registers at SS. The top's
+registers, macros and clock gates hang on a tree of their own below a branch
+buffer at the trunk's centre. Delay buffers in front of its root bring the
+mean of the top's registers to the mean tap arrival plus the middle of the
+slice's insertion, so both levels see one mean arrival.
+
+The divider register is clocked from its own branch about 300 ps ahead of
+the registers, because the config tree behind the clock mux takes about
+that long. So that ``cfg_phase`` keeps the budget of an ordinary input, an
+ordinary register samples it first, and the divider register reads that
+sample. The config tree is then
+padded to the mean of the ``clk`` registers, so paths between the two clocks
+see no skew.
 
 Power
 -----
