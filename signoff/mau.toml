@@ -1,4 +1,4 @@
-include = "signoff/mau.limits.toml"
+include = ["signoff/mau.limits.toml", "signoff/mau_bumps.toml"]
 design = "designs/mau.json"
 
 [files]
