@@ -20,8 +20,15 @@ see the new.
 A timing model follows each header and slot through dispatch, fetch and the
 output buffer. Dispatch and fetch are in-order servers that a colliding
 header holds for two cycles, and the output buffer is the two-head structure
-of the interface note with its eight credits. It is driven by the edges at
-which the stage really took headers and by ``out_ready``.
+of the interface note with its eight credits. Dispatch also takes one of the
+fetch queue's eight credits for each header and action slot, and gets it back
+two edges after the item's last fetch cycle. The model is driven by the edges
+at which the stage really took headers and by ``out_ready``.
+
+The header and AXI inputs are set by one process 1 ps after each falling
+``clk`` edge, so every test thread has made its changes for the cycle by then
+and the random draws come in a fixed order. Headers draw from a random source
+of their own, apart from the threads that program the stage.
 
 What is checked
 ---------------
@@ -126,7 +133,14 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
      - Core, config and both resets of 8 cycles started at each of 14 cycles
        after a ``COMMAND`` is taken, covering its transfer to the core side,
        the slot and the response. Each result is read back through a lookup,
-       and every flow after each sweep.
+       and every flow after each sweep. Then entry, action and context slots
+       whose memory write falls at each edge from 6 before to 6 after the
+       first edge of a core reset (to 3 after for context slots, which write
+       soonest after the ``COMMAND``). Each slot's new contents change the
+       result of one header, which is looked up after the response. A write
+       before that edge must be answered OKAY and found, a write after it
+       answered SLVERR and not found. At that edge either answer is taken if
+       the lookup agrees.
      - Review 3 and 6, resets requirement
    * - ``sweep``
      - Key containers on local containers 14 and 15, so that every writable
@@ -181,7 +195,9 @@ Where the note leaves a choice, the bench takes the following:
   write is taken.
 * The core enters reset at the fourth edge after ``rst_n`` falls. A slot whose
   memory write falls within two edges of that may be answered either way, but
-  the response must agree with what a later lookup finds.
+  the response must agree with what a later lookup finds. In the slot sweep
+  of ``reset_sweep``, where the pipeline is idle and the model's write edge is
+  exact, only a write at that edge may go either way.
 * A write to a read-only register is ignored and answered OKAY, as for an
   unmapped address. ``COMMAND`` reads back the last value written, refused
   commands included.
@@ -215,6 +231,8 @@ Not tested
   difference.
 * Reset pulses shorter than 8 cycles, and reset edges other than at the
   falling clk edge.
+* Key select and seed slots against the first edge of a core reset. They
+  write at edge 1 like a context slot, which ``reset_sweep`` covers.
 * Exact ``out_valid`` timing while the queues are backed up, beyond the
   order and earliest-time checks above.
 * The AXI side with more than one write or read outstanding from the master
@@ -234,6 +252,107 @@ Known weaknesses
   the random draws of the workload. The workload therefore gives each table's
   keys every action bank once, and takes its latency figure from a phase at
   a third of the rate, where the queues drain between collisions.
+
+Gate-level simulation of the slices
+-----------------------------------
+
+With the slices replaced by their synthesized or routed netlist, every run
+passed except ``backpressure``, which stopped at cycle 25,314 from every start
+state::
+
+    BENCH ERROR test backpressure seed 1 cycle 25314: in_ready low with no command, collision or stall to explain it
+
+Neither the RTL nor the netlist was at fault. We found two faults in the
+bench.
+
+* The header and AXI drivers were separate processes at the falling edge and
+  drew from one random source. Verilator ran the header driver first with
+  RTL slices and the AXI driver first with netlists. The draws were the same
+  in number, so the two runs agreed at every port until ``out_ready`` first
+  differed at cycle 13,794, after which the stimulus was different. With the
+  drivers in one process and the headers on their own source, RTL and both
+  netlists give the same port trace, cycle for cycle, in all twelve runs.
+* The timing model dispatched without the fetch queue's credits. In a full
+  stall the stage keeps headers in its dispatch queue once the fetch queue is
+  full, while the model had already passed them on. After the stall the
+  stage drained them at half rate through probe collisions, with ``in_ready``
+  low every other cycle, and the model recorded no delay for more than the
+  16 cycles that the check allows. The old bench failed in the same way on
+  RTL with other seeds. The model's dispatch edges now equal those of the
+  RTL stage for every header and slot of the twelve runs, which we checked
+  once with a debug build that compared the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Old bench
+     - New bench
+   * - ``backpressure`` on RTL, seeds 1 to 100
+     - 3 fail (9, 22, 37)
+     - all pass
+   * - ``collisions`` on RTL, seeds 1 to 100
+     - 1 fails (82)
+     - all pass
+   * - Eleven tests on RTL, seeds 1 to 30
+     - 3 fail (``backpressure`` 9 and 22, ``sweep`` 9)
+     - 1 fails (``reset_traffic`` 25, see the next section)
+   * - Sign-off list on the synthesized and routed slice netlists, four start states
+     - ``backpressure`` fails
+     - all 96 pass, port traces equal to RTL
+
+Slot writes on the first edge of a core reset
+---------------------------------------------
+
+``reset_traffic`` with ``+seed=25`` stopped on RTL at edge 14,336, the
+first edge of a core reset::
+
+    BENCH ERROR test reset_traffic seed 25 cycle 14369: COMMAND 0005002b answered SLVERR, but header 2468 shows its write at edge 14336 reached memory
+
+The fetch stage issued an action slot at that edge, and bank 3 took the
+word. The reset cleared the fetch record at the same edge, so the slot never
+completed and the command was answered SLVERR. An entry slot whose macro
+write falls on that edge behaves the same way. ``reset_sweep`` had not found
+it, because it put entry slots only at even offsets from the ``COMMAND``
+and action slots only at odd ones. The RTL now gates the write enable of
+the action banks and of the match macros with the core reset, so no entry
+or action write lands on an edge at which the core reset is asserted.
+
+A slot sweep at the end of ``reset_sweep`` now covers these edges. The
+offset is the slot's write edge less the first edge of the core reset. For
+each kind of slot the sweep first measures the write edge without a reset,
+then starts the core reset so that the write falls at each offset in turn,
+and checks that the offset and the model's write edge come out as planned.
+We ran it on a copy of the tree with the two write enables as they were
+before the fix. It failed at offset 0 for both kinds::
+
+    BENCH ERROR test reset_sweep seed 1 cycle 14026: COMMAND 0004003a answered SLVERR, but header 337 shows its write at edge 13998 reached memory
+    BENCH ERROR test reset_sweep seed 1 cycle 15851: COMMAND 0005000a answered SLVERR, but header 393 shows its write at edge 15823 reached memory
+
+With the fix, entry and action slots are answered OKAY up to offset -1 and
+SLVERR from offset 0. A context slot is still written at offset 0 and
+answered OKAY, because its write at edge 1 is not gated. The answer agrees
+with the memory, which is all that the interface note asks at that edge.
+Both columns below use the present bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs on RTL
+     - Before the fix
+     - With the fix
+   * - ``reset_sweep`` as in the sign-off list
+     - fails at offset 0 for entry and action slots
+     - passes
+   * - ``reset_sweep``, seeds 1 to 30
+     - all 30 fail
+     - all pass
+   * - ``reset_traffic``, seeds 1 to 30
+     - 1 fails (25)
+     - all pass
+   * - The other nine tests, seeds 1 to 30
+     - all pass
+     - all pass
 
 Scan shift and reset runs
 -------------------------

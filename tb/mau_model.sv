@@ -14,6 +14,7 @@ package mau_model_pkg;
   localparam int ACTION_WORDS = 2048;
   localparam int TENANTS = 64;
   localparam int OUTPUT_CREDITS = 8;
+  localparam int FETCH_CREDITS = 8;
 
   // HASH
   function automatic logic [31:0] crc32(logic [31:0] seed, key_t key);
@@ -380,7 +381,11 @@ package mau_model_pkg;
   // server for two cycles. A slot holds each server up to its own write for one
   // cycle, so a key select, seed or context slot holds neither. The fetch stage also waits for an
   // output buffer credit, which comes back one now after the header is loaded
-  // into a head register.
+  // into a head register. Dispatch waits for one of the fetch queue's eight
+  // credits, usable again two edges after the item's last fetch cycle. Without
+  // it, the model passes on during a long output stall the headers that the
+  // stage still holds in its dispatch queue, and then misses the stall that
+  // they cause after the output frees.
   class mau_flow;
     mau_item dispatch_queue [$];
     mau_item fetch_queue [$];
@@ -392,6 +397,8 @@ package mau_model_pkg;
     longint dispatch_free;
     longint fetch_free;
     int credits;
+    int fetch_credits;
+    longint fetch_returns [$];      // edges from which each returned fetch credit can be used
     longint last_delay;
 
     function new();
@@ -411,6 +418,8 @@ package mau_model_pkg;
       dispatch_free = 0;
       fetch_free = 0;
       credits = OUTPUT_CREDITS;
+      fetch_credits = FETCH_CREDITS;
+      fetch_returns.delete();
       last_delay = now;
     endfunction
 
@@ -470,6 +479,7 @@ package mau_model_pkg;
           item.quiet = !item.probe_collision && !item.bank_collision && item.dispatched == item.accepted + 3
                        && item.fetched == item.ready;
           fetch_free = now + 1 + longint'(item.bank_collision);
+          fetch_returns.push_back(now + 2 + longint'(item.bank_collision));
           if (item.is_slot) begin
             if (item.command.target() == TARGET_ACTION)
               item.command.written = now;
@@ -512,17 +522,26 @@ package mau_model_pkg;
         fifo.push_back(arriving);
 
       // dispatch
+      while (fetch_returns.size() != 0 && fetch_returns[0] <= now) begin
+        void'(fetch_returns.pop_front());
+        fetch_credits++;
+      end
       if (dispatch_queue.size() != 0) begin
+        bit entry_slot;
         item = dispatch_queue[0];
-        if (item.accepted + 3 <= now && dispatch_free <= now) begin
+        entry_slot = item.is_slot && item.command.target() == TARGET_ENTRY;
+        if (item.accepted + 3 <= now && dispatch_free <= now && (entry_slot || fetch_credits > 0)) begin
           void'(dispatch_queue.pop_front());
           item.dispatched = now;
+          if (!entry_slot)
+            fetch_credits--;
           if (now > item.accepted + 3)
             last_delay = now;
           dispatch_free = now + 1 + longint'(item.probe_collision);
           item.ready = now + 5 + longint'(item.probe_collision);
-          if (item.is_slot && item.command.target() == TARGET_ENTRY)
-            item.command.written = now + 1;
+          // The slice registers an entry at edge 4 and writes its macro at edge 5.
+          if (entry_slot)
+            item.command.written = now + 2;
           else
             fetch_queue.push_back(item);
         end else if (item.accepted + 3 < now) begin

@@ -13,6 +13,8 @@ module mau_tb;
   localparam int RESET_CYCLES = 8;
   localparam int QUIET_CYCLES = 24;
   localparam int DELAY_SHADOW = 16;       // cycles a stall may keep in_ready low after it ends
+  localparam int SLOT_SWEEP_SPAN = 6;     // edges swept on each side of a core reset's first edge
+  localparam int SLOT_SWEEP_NEAR = 3;     // edges on each side that every slot kind must reach
 
   // REGISTER ADDRESSES
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -106,6 +108,7 @@ module mau_tb;
   bit trace;
   int errors;
   random_source rng;
+  random_source header_rng;        // header contents, apart from the threads that program the stage
   mau_reference reference;
   mau_flow flow;
 
@@ -159,6 +162,7 @@ module mau_tb;
   bit core_resetting;
   bit core_started;
   int core_reset_edges;            // edges from rst_n to the core registers
+  longint core_entered;            // first edge of the last core reset
   int config_low;
   int config_high;
   bit config_resetting;
@@ -215,8 +219,15 @@ module mau_tb;
     tenant_at_negedge = out_tenant;
   end
 
-  // HEADER AND OUTPUT DRIVERS
+  // INPUT DRIVERS
+  // Inputs change 1 ps after the falling clk edge, header side first. Every
+  // test thread has then made its changes for the cycle, and the random draws
+  // come in one order. As separate processes at the edge, the drivers ran in an
+  // order that the simulator chose, and it changed when the slices were netlists.
   always @(negedge clk) begin
+    #1ps;
+
+    // header and output
     if (in_valid !== 1'b1 || offer_taken) begin
       offer_taken = 1'b0;
       if (offer_header.size() != 0 && rng.chance(offer_percent)) begin
@@ -230,11 +241,8 @@ module mau_tb;
       end
     end
     out_ready = rng.chance(out_ready_percent);
-  end
 
-  // AXI DRIVER
-  // Requests change only after a rising edge of the fabric's config clock.
-  always @(negedge clk) begin
+    // AXI requests, only after a rising edge of the fabric's config clock
     if (fabric_clk === 1'b1) begin
       if (cfg_rst_n !== 1'b1) begin
         s_axi_awvalid = 1'b0;
@@ -709,6 +717,7 @@ module mau_tb;
   endfunction
 
   function automatic void core_reset_hits();
+    core_entered = cycle;
     foreach (tracked_commands[i]) begin
       mau_command command = tracked_commands[i];
       if (command.state == COMMAND_PLACED || (command.state == COMMAND_DONE && !command.answered)) begin
@@ -1138,8 +1147,10 @@ module mau_tb;
   endtask
 
   // HEADERS
+  // Headers draw from their own source, because a traffic thread runs beside
+  // a programming thread and the two resume at one edge in either order.
   function automatic header_t build_header(key_t key0, key_t key1);
-    header_t header = rng.header();
+    header_t header = header_rng.header();
     key_t keys [2];
     keys[0] = key0;
     keys[1] = key1;
@@ -1152,13 +1163,13 @@ module mau_tb;
   endfunction
 
   function automatic key_t pick_key(table_plan plan, int hit_percent);
-    if (plan.hit_keys.size() != 0 && rng.chance(hit_percent))
-      return plan.hit_keys[rng.below(plan.hit_keys.size())];
-    if (plan.forced_keys.size() != 0 && rng.chance(20))
-      return plan.forced_keys[rng.below(plan.forced_keys.size())];
-    if (plan.miss_keys.size() != 0 && rng.chance(50))
-      return plan.miss_keys[rng.below(plan.miss_keys.size())];
-    return rng.key();
+    if (plan.hit_keys.size() != 0 && header_rng.chance(hit_percent))
+      return plan.hit_keys[header_rng.below(plan.hit_keys.size())];
+    if (plan.forced_keys.size() != 0 && header_rng.chance(20))
+      return plan.forced_keys[header_rng.below(plan.forced_keys.size())];
+    if (plan.miss_keys.size() != 0 && header_rng.chance(50))
+      return plan.miss_keys[header_rng.below(plan.miss_keys.size())];
+    return header_rng.key();
   endfunction
 
   function automatic void offer(header_t header, int tenant);
@@ -1167,7 +1178,7 @@ module mau_tb;
   endfunction
 
   function automatic void offer_random(int hit_percent);
-    int tenant = tenants[rng.below(tenants.size())];
+    int tenant = tenants[header_rng.below(tenants.size())];
     offer(build_header(pick_key(plans[0][tenant], hit_percent), pick_key(plans[1][tenant], hit_percent)), tenant);
   endfunction
 
@@ -1902,7 +1913,154 @@ module mau_tb;
       end
       check_all_flows();
     end
+    sweep_reset_edge();
     check_counters();
+  endtask
+
+  // RESET EDGE SWEEP
+  // Picks a location that one header reads, and new contents that change the
+  // header's result, so the header shows whether the slot wrote them.
+  task automatic choose_slot_write(logic [2:0] kind, output mau_command change, output header_t header,
+                                   output int tenant);
+    mau_lookup old_result;
+    mau_lookup new_result;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      int t = rng.below(2);
+      table_plan plan;
+      int pick;
+      tenant = tenants[rng.below(tenants.size())];
+      plan = plans[t][tenant];
+      pick = rng.below(plan.hit_keys.size());
+      change = new();
+      change.staging = staging_mirror;
+      case (kind)
+        TARGET_ENTRY: begin
+          entry_t value = make_entry(plan.hit_keys[pick], tenant, t, 1'b1, rng.below(16));
+          change.value = {13'b0, TARGET_ENTRY, 2'b0, 2'(plan.hit_ways[pick]), 1'b0, 11'(plan.hit_rows[pick])};
+          for (int n = 0; n < 4; n++)
+            change.staging[n] = value[32*n +: 32];
+        end
+        TARGET_ACTION: begin
+          action_t value = random_action();
+          change.value = {13'b0, TARGET_ACTION, 5'b0, 11'(int'(plan.action_base) + plan.hit_indexes[pick])};
+          for (int n = 0; n < 8; n++)
+            change.staging[n] = value[32*n +: 32];
+        end
+        default: begin
+          context_row_t value = reference.tenant_context[t][tenant];
+          value[CONTEXT_ENABLE_BIT] = !value[CONTEXT_ENABLE_BIT];
+          change.value = {13'b0, 3'(TARGET_CONTEXT0 + t), 10'b0, 6'(tenant)};
+          change.staging[0] = value[31:0];
+          change.staging[1] = value[63:32];
+        end
+      endcase
+      if (t == 0)
+        header = build_header(plan.hit_keys[pick], pick_key(plans[1][tenant], 0));
+      else
+        header = build_header(pick_key(plans[0][tenant], 0), plan.hit_keys[pick]);
+      old_result = reference.lookup(header, 6'(tenant));
+      reference.write(change);
+      new_result = reference.lookup(header, 6'(tenant));
+      reference.swap(change);
+      if (!new_result.unknown && new_result.header !== old_result.header)
+        return;
+    end
+    fail("bench fault: no slot write found that changes a header");
+  endtask
+
+  // Sends one slot write and, for a lead of 0 or more, starts a core reset
+  // that many cycles after its COMMAND is posted. The lookup after the
+  // response must agree with it.
+  task automatic reset_slot_trial(logic [2:0] kind, int lead, output longint posted, output axi_request request);
+    mau_command change;
+    header_t header;
+    int tenant;
+    choose_slot_write(kind, change, header, tenant);
+    for (int n = 0; n < 8; n++)
+      stage(n, change.staging[n]);
+    wait_quiet();
+
+    // post on a rising edge of the config clock, so the slot's timing is fixed
+    while (fabric_clk !== 1'b1)
+      @(negedge clk);
+    posted = cycle;
+    post_write(ADDRESS_COMMAND, change.value, 4'hF, request);
+    if (lead >= 0) begin
+      repeat (lead)
+        @(negedge clk);
+      pulse_resets(1'b1, 1'b0);
+      wait_core_ready();
+    end
+    wait_done(request);
+
+    repeat (4)
+      @(negedge clk);
+    offer(header, tenant);
+    wait_quiet();
+    if (request.response === OKAY && request.command.state != COMMAND_DONE
+        || request.response === SLVERR && !(request.command.state inside {COMMAND_DROPPED, COMMAND_REJECTED}))
+      fail($sformatf("COMMAND %h answered %b, but the lookup after it leaves the slot %s", change.value,
+                     request.response, request.command.state.name()));
+    if (kind == TARGET_ENTRY)
+      foreach (tenants[i])
+        for (int t = 0; t < 2; t++) begin
+          table_plan plan = plans[t][tenants[i]];
+          foreach (plan.hit_keys[k])
+            plan.hit_indexes[k] = int'(reference.entry[plan.hit_ways[k]][plan.hit_rows[k]][ENTRY_INDEX_LSB +: 11]);
+        end
+    if (kind != TARGET_ENTRY && kind != TARGET_ACTION) begin
+      table_plan plan = plans[change.value[16]][change.value[5:0]];
+      if (reference.tenant_context[plan.table_number][plan.tenant] !== plan.context_row())
+        program_context(plan);
+    end
+  endtask
+
+  // The slot's memory write falls at each edge from SLOT_SWEEP_SPAN before to
+  // SLOT_SWEEP_SPAN after the first edge of a core reset. A write before that
+  // edge must be done and answered OKAY, and one after it dropped and answered
+  // SLVERR. The interface note leaves a write at that edge open, so there
+  // only the lookup must agree with the response.
+  task automatic sweep_reset_edge();
+    logic [2:0] kinds [3] = '{TARGET_ENTRY, TARGET_ACTION, TARGET_CONTEXT0};
+    axi_request request;
+    longint posted;
+    int latency;
+    int offset;
+    string outcome;
+    foreach (kinds[k]) begin
+      logic [2:0] kind = kinds[k];
+      string name = kind == TARGET_ENTRY ? "entry" : kind == TARGET_ACTION ? "action" : "context";
+
+      // write edge without a reset
+      reset_slot_trial(kind, -1, posted, request);
+      latency = int'(request.command.written - posted);
+      outcome = "";
+      for (offset = -SLOT_SWEEP_SPAN; offset <= SLOT_SWEEP_SPAN; offset++) begin
+        int lead = latency - core_reset_edges - offset;
+        if (lead < 0) begin
+          if (offset <= SLOT_SWEEP_NEAR)
+            fail($sformatf("%s slot written %0d edges after its COMMAND is posted, too soon to sweep offset %0d",
+                           name, latency, offset));
+          continue;
+        end
+        reset_slot_trial(kind, lead, posted, request);
+        if (posted + latency - core_entered != offset)
+          fail($sformatf("bench fault: %s slot due at edge %0d, core reset at %0d, wanted offset %0d",
+                         name, posted + latency, core_entered, offset));
+        if (request.command.written >= 0 && request.command.written != posted + latency)
+          fail($sformatf("bench fault: %s slot written at edge %0d, due at %0d", name, request.command.written,
+                         posted + latency));
+        if (offset != 0 && request.response !== (offset < 0 ? OKAY : SLVERR))
+          fail($sformatf("%s slot due %0d edges after the first edge of a core reset answered %b", name, offset,
+                         request.response));
+        if (request.response === OKAY)
+          outcome = {outcome, $sformatf(" %0d OKAY", offset)};
+        else
+          outcome = {outcome, $sformatf(" %0d SLVERR", offset)};
+      end
+      $display("%s slot, write edge against the first edge of a core reset, and response:%s", name, outcome);
+      check_all_flows();
+    end
   endtask
 
   // ALU, ACTION MEMORY AND ENTRY SWEEP
@@ -2146,6 +2304,7 @@ module mau_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.709;
     rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
+    header_rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) + 64'h5EED_0000_0000);
     reference = new();
     flow = new();
     cycle = 0;
@@ -2213,6 +2372,7 @@ module mau_tb;
     bvalid_before = 1'b0;
     rvalid_before = 1'b0;
     core_reset_edges = 4;
+    core_entered = -1;
     quiet_latency_max = 0;
     quiet_headers = 0;
     latency_max = 0;
