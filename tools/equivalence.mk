@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # The last netlist of each level against the RTL. Later stages replace
 # EQUIVALENCE_NETLIST, or a whole path is given per level.
-EQUIVALENCE_NETLIST ?= 6_route.v
+EQUIVALENCE_NETLIST ?= 6_final.v
 EQUIVALENCE_SLICE_NETLIST ?= $(BUILD)/mau_slice/$(EQUIVALENCE_NETLIST)
 EQUIVALENCE_TOP_NETLIST ?= $(BUILD)/mau/$(EQUIVALENCE_NETLIST)
 EQUIVALENCE_WORK ?= $(BUILD)
