@@ -3,6 +3,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include flow/handoff.mk
 include tests/check_final.mk
+include tests/flat_timing.mk
 
 BUILD := build
 SIGNOFF_DIR := /opt/signoff

@@ -24,3 +24,53 @@ Each check that the project writes was run once on a bad input and failed.
      - a copy of each level's netlist with one AND2 changed to OR2, and a
        slice copy with one scan flop's SE tied to 1
      - not equivalent, exit 1 for each
+   * - Final-layout check (``make check-final``), SLVT share
+     - a copy of the finished slice with cells swapped to SLVT masters by a
+       script (``tests/cases/final_slvt_swap.tcl``), once to 30% of the cells
+       and once to 30% of the cell area
+     - ``FAIL slvt_share: SLVT 23023 of 76742 cells (30.0%) ...`` and
+       ``FAIL slvt_share: ... 3661.5 of 12204.5 um2 (30.0%), at most 25%``
+   * - Final-layout check, routing layers
+     - a copy with a 2 um signal wire added one layer above the level's top
+       (``tests/cases/final_wire_layer.tcl``), slice and top
+     - ``FAIL routing_layers: ... highest M6, limit M5, 1 nets above it``
+       (slice), ``highest M8, limit M7`` (top)
+   * - Final-layout check, placement
+     - a copy with one cell unplaced and one macro unfixed
+       (``tests/cases/final_unplaced.tcl``)
+     - ``FAIL placed: 326411 instances, 1 unplaced`` and
+       ``FAIL macros_fixed: 8 macros, 1 not fixed``
+   * - Final-layout check, clock arrivals
+     - the slice's database with no parasitics file
+     - ``FAIL clock_arrival: no parasitics at .../none.spef``
+   * - Flat timing (``make flat-timing``), inputs
+     - the slice's SPEF missing
+     - ``FAIL inputs: missing or empty: .../mau_slice/6_route.spef``, every
+       check failed
+   * - Flat timing, link
+     - one top BUFx2 renamed to a cell that no library has
+     - ``FAIL link: ... 1 without a timing view``
+   * - Flat timing, parasitics
+     - the slice's SPEF cut at 64% of its nets
+     - ``FAIL parasitics: 113428 of 367631 driving pins without parasitics
+       (30.854%, limit 0.1%)``
+   * - Flat timing, constraints
+     - an SDC that sources a missing file
+     - ``FAIL constraints: ... couldn't read file``
+   * - Flat timing, clock sinks
+     - one slice clock leaf buffer deleted
+     - ``FAIL clock_sinks: 128 of 72045 ... have no propagated rising clock``
+   * - Flat timing, insertion and skew of both clocks
+     - one slice and one ``cfg_clk`` leaf buffer swapped to HB4xp67
+     - clk skew 86.9 to 261.5 ps, cfg_clk skew 14.8 to 180.8 ps, insertion
+       1020.4 and 1302.3 ps, each a FAIL
+   * - Flat timing, empty path class
+     - an SDC with false paths from the slices to the top
+     - ``FAIL setup_slice_to_top: no timed path found``
+   * - Flat timing, inputs unchanged
+     - the slice netlist touched during the run
+     - ``FAIL unchanged: changed during the run: .../mau_slice/6_route.v``
+   * - Flat timing, setup and hold between levels
+     - the routed databases of 00:36 and 00:45 (top tree over all sinks)
+     - setup top to slice -78.52 ps and slice to top -134.76 ps at SS, hold
+       top to slice -12.27 ps at FF, each a FAIL
