@@ -537,8 +537,30 @@ width is set by the macro row (134 um) with its pin channels and halos,
 and its height by 63% utilization. The top then comes to 392.47 x 588.60
 um, exactly 1.5 times as tall as wide, with 12 um channels between the
 slices, 16.2 um edge strips and a band 184.7 um tall. Both are larger than
-the plan's 350 x 525 um because the slice is wider than 166 um. The outline
-is fixed at RTL freeze.
+the plan's 350 x 525 um because the slice is wider than 166 um.
+
+The outline is fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``mau_slice``
+     - 172.96
+     - 200.88
+     - 34,745
+   * - ``mau`` (die)
+     - 392.47
+     - 588.60
+     - 231,009
+
+The slice's height is its core at 63% utilization of the synthesized cells,
+taps and macros, over the width that the macro row sets. The die is two
+slices, an 11.98 um channel, two 16.2 um edge strips and 1.08 um core margins wide, and 1.5 times
+as tall as wide.
 
 Pins
 ~~~~

@@ -4,9 +4,11 @@ Runs
 Every run below is a full-size layout at the SS corner (0.63 V, 100 C) with
 5% OCV and 20 ps of setup uncertainty. Runs P1 to P7 end at placement, with
 ideal clocks and placement parasitics, and their overflow column gives the
-global route that each placement runs for congestion. R1 is routed: setup
+global route that each placement runs for congestion. R1 to R3 are routed: setup
 is timed with the extracted parasitics and the built tree at SS, hold at FF
-by the flow's own report. Area is the design area that the layout tool
+by the flow's own report, and from R2 on the WNS is that of the final
+database after the routed repair. S runs are whole runs of the sign-off
+command, whose TNS is the sum of the misses at SS in the functional mode. Area is the design area that the layout tool
 reports (cells, taps and macros).
 
 .. list-table::
@@ -152,7 +154,6 @@ reports (cells, taps and macros).
      - not run
      - 167,264
      - :doc:`p2_p7_placement_closure`
-
    * - R1
      - slice
      - detailed route
@@ -173,5 +174,65 @@ reports (cells, taps and macros).
      - 23
      - 168,510
      - :doc:`r1_first_route`
+   * - R2
+     - slice
+     - routed repair
+     - -32.5 (-40.0 routed)
+     - -9.0
+     - -2.0
+     - 
+     - 0
+     - 23,541
+     - :doc:`r2_slice_signoff`
+   * - S1
+     - slice
+     - sign-off, whole
+     - -24.4
+     - -1.52
+     - -2.3 (FF)
+     - 
+     - 0
+     - 
+     - :doc:`r2_slice_signoff`
+   * - S2
+     - slice
+     - sign-off, whole
+     - -22.3
+     - -1.36
+     - -2.1 (FF)
+     - 
+     - 0
+     - 
+     - :doc:`r2_slice_signoff`
+   * - R3
+     - slice
+     - routed repair
+     - -54.8 (-56.6 routed)
+     - -12.3
+     - +9.9
+     - 26 at global route, none after detailed route
+     - 0
+     - 23,243
+     - :doc:`r3_trunk_and_signoff`
+   * - R3
+     - top
+     - routed repair
+     - -77.7 (-84.0 routed)
+     - -31.6
+     - +29.1
+     - 
+     - 0
+     - 168,888
+     - :doc:`r3_trunk_and_signoff`
+   * - S3
+     - slice
+     - sign-off, whole
+     - -49.6
+     - -0.97
+     - met
+     - 
+     - 0
+     - 
+     - :doc:`r3_trunk_and_signoff`
 
 Empty cells were not recorded for that run.
