@@ -35,9 +35,20 @@ sdc = ["constraints/mau_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and the slices' chains joined to the top's"
+
+# Every read is answered OKAY, and addresses are of 32-bit words.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp"]
+reason = "reads are always answered OKAY (Interface note, Configuration registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "addresses are byte addresses of 32-bit words, and bits 1:0 are ignored (Interface note, Configuration registers)"
 
 [[crossing]]
 scheme = "reset"
