@@ -23,8 +23,10 @@ set outside [at_mean_arrival clk]
 # register's least clock-to-output at FF (26 ps) after the mean arrival,
 # and one fed from a top port no earlier than the top's port buffer. The
 # top's side of each is timed flat.
-set after_register 20
-set after_port 10
+if {![info exists after_register]} {
+  set after_register 20
+  set after_port 10
+}
 
 # Header in, edge 0
 set_input_delay {*}$outside -max 480 [get_ports hdr_in_data*]

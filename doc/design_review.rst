@@ -36,7 +36,7 @@ command on the RTL and from placement run P7.
        section Flow control).
      - ``back_to_back`` (1.0 headers a cycle with no collisions) and the
        ``headers_per_kcycle`` figure of ``workload``
-     - closed: 1,000 headers a kilocycle in ``back_to_back``, 884 in ``workload``
+     - closed: 1,000 headers a kilocycle in ``back_to_back``, 892 in ``workload``
    * - 2
      - Row and action sums wrap in 11 bits. With action_base 1,984,
        action_limit 2,047 and index 100 the sum 2,084 wraps to 36 and
@@ -76,7 +76,7 @@ command on the RTL and from placement run P7.
      - In test mode every internal reset is driven from its pin.
      - scan shift simulation through every chain, on the netlist with the
        chains stitched
-     - open: no scan shift simulation yet
+     - closed: the scan shift simulation shifts a pattern through all 4 slice and 16 top chains of the stitched netlists in test mode, and fails on a broken chain
    * - 6
      - ``cfg_rst_n`` falling just before the ``clk`` edge that copies a
        slot's command leaves part of the index cleared, and another tenant's
@@ -86,7 +86,7 @@ command on the RTL and from placement run P7.
        flop is reset synchronously by its domain's synchronized reset.
      - ``reset_sweep`` (each reset alone and both together at each cycle
        of a slot's transfer between clocks, memory contents checked after)
-     - open: ``reset_sweep`` passes on the RTL; the crossings check of the netlist is not run yet
+     - closed: ``reset_sweep`` passes on the RTL and on the slices' netlists, and the sign-off crossings check passed on the final netlists of both levels (runs S3 and T2)
    * - 7
      - Counted from acceptance to hand-off the pipeline was 14 cycles, not
        13. The one-cycle ALU (16:1 operand mux, 32-bit prefix adder, result
@@ -99,7 +99,7 @@ command on the RTL and from placement run P7.
        one spare.
      - ``latency_cycles`` figure of ``workload``, and placement slack of
        edges 3, 6 and 8
-     - open: latency 13 in ``workload``; at placement edge 3 meets by 58.2 ps and edge 6 by 134.2 ps, and edge 8 misses by 13.0 ps
+     - closed: latency 13 in ``workload``, and the top's placement meets setup on every path (+17.7 ps, run R3)
    * - 8
      - ``out_ready`` as a same-cycle enable of 2,048 head flops needs about
        170 clock-gate enables up to 440 um from the pin. With 334 ps left
@@ -112,7 +112,7 @@ command on the RTL and from placement run P7.
      - flat timing at SS and FF of the ``out_ready`` paths, and
        ``backpressure`` (``out_ready`` random in every cycle, output checked
        header by header)
-     - open: ``backpressure`` passes; flat timing not run (at placement the top's share meets by 0.5 ps and the slice's misses by 25.2 ps)
+     - open: ``backpressure`` passes on the RTL and the netlists, and flat hold at FF meets (+31 ps); flat setup at SS misses by 141.9 ps from the top's pin to the slices' select flops, and the slice alone by 49.6 ps at sign-off
    * - 9
      - The top's IR analysis with only its own cells and macros leaves out
        the four slices' current, 4 x (cells + 24 mW), which its grid carries
@@ -139,7 +139,7 @@ command on the RTL and from placement run P7.
      - every testbench run, whose AXI side runs on the testbench's fabric
        clock, ``registers`` in particular, and flat timing at SS and FF of
        ``cfg_phase`` and the AXI ports
-     - open: every run passes with the fabric clock; flat timing not run
+     - open: every run passes with the fabric clock. The divider register is clocked about 300 ps early, so an ordinary register now samples ``cfg_phase`` first. Flat timing at SS and FF has no miss on ``cfg_phase`` or the AXI ports, but other paths of the top still miss
    * - 11
      - A config reset cleared a config-side busy flag while a slot was still
        in flight. The next command could overwrite the slot data register
@@ -164,3 +164,17 @@ command on the RTL and from placement run P7.
      - ``reset_traffic`` (lookups after each reset checked against the
        reference model, which keeps key select and seeds)
      - closed: ``reset_traffic`` passes
+   * - 13
+     - A slot whose memory write issued on the first edge of a core reset
+       wrote the memory, but the reset cleared its completion, so it was
+       answered SLVERR while lookups found the new value. Found by a seed
+       sweep of ``reset_traffic`` (seed 25), which ``reset_sweep`` missed
+       because it put entry slots only at even offsets from the reset.
+     - medium
+     - The write enables of the action banks and match macros are
+       qualified with the core reset.
+     - ``reset_sweep``, which now places entry, action and context slots at
+       every offset from -6 to +6 cycles of the reset's first edge and checks
+       memory against the answer
+     - closed: ``reset_sweep`` fails on the RTL before the fix and passes
+       after it

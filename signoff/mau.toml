@@ -35,9 +35,9 @@ sdc = ["constraints/mau_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and the slices' chains joined to the top's"
+reason = "scan flops are swapped in and stitched after synthesis"
 
 # Every read is answered OKAY, and addresses are of 32-bit words.
 [[allow]]
