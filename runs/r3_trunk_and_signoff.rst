@@ -73,3 +73,71 @@ comparison, crossings, mutants, DRC, LVS, power and IR all passed. The
 ``out_ready`` path has 149 ps in the slice, of which the select flop's
 setup and the uncertainty take 43 ps. It is the path that the design
 review expected to be tight (review 8).
+
+Whole sign-off of the top (T1, T2)
+----------------------------------
+
+The first whole run of the top (T1) was killed by the kernel for memory
+after its mutants check, while the slice's run S3 was in its timing audit
+beside it. Before that it failed design (a thirteenth bench run, since
+folded into ``reset_sweep``), structure (the constant read response and
+unread address bits 1:0, now listed with reasons) and equiv and rtl on the
+16 slice scan inputs that the top's chains join in layout.
+
+T2 ran alone. By the time of this record it had passed size, structure,
+design, coverage, bench, gatesim (24 runs), mutants, LVS, placement,
+crossings, DRC, grid, power, parasitics, electrical and corners, and
+failed::
+
+  fail setup/func/SS: -0.076155 ns (at least 0), in_valid to u_slot_gate.u_icg/ENA; 1506 of 17327 endpoints miss, by 17.05 ns in all
+  fail output_setup/func/SS: -0.024882 ns (at least 0), u_slice0/hdr_out_data[455] to out_header[455]; 28 of 2111 endpoints miss
+  fail min_period/func/SS: -0.014893 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+
+Its IR analysis of VDD had finished (the report's log)::
+
+  Total power      : 2.89e-01 W
+  Worstcase IR drop: 1.17e-01 V
+  Percentage drop  : 16.78 %
+
+The worst voltages are at the slices' centres (12 to 17%), and the band
+drops 5 to 8%, so the top's grid from the bumps down is much too weak or
+poorly joined, beyond what the slices' current alone explains. It has not
+been diagnosed. The VSS analysis, the timing audit and the routing check
+were still running.
+
+A run of equiv and rtl alone, with ``[[inserted]]`` naming top ports only,
+proved every register of the final netlist against the synthesized one and
+failed only on the 16 slice scan inputs; rtl left 22 bits of the first hash
+register undecided. ``make equivalence`` proves the final netlist equal to
+the RTL with ``scan_en`` held at 0.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final databases of R3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - ``clk`` insertion, skew
+     - 691.0 ps (FAIL), 106.7 ps
+     - 463.2 ps, 84.1 ps
+   * - ``cfg_clk`` insertion, skew
+     - 637.9 ps, 10.5 ps
+     - 415.2 ps, 9.9 ps
+   * - Top to slice
+     - setup -141.9 ps (``out_ready``)
+     - hold +31.3 ps
+   * - Slice to top
+     - setup -48.4 ps (key select, edge 1)
+     - hold +57.4 ps
+
+The slice registers arrive at up to 691 ps because the slice's own tree is
+now 395 ps behind its tap, against about 340 ps when the trunk was sized.
+Hold between the levels meets at FF with the new hold budgets.
+
+Not run: a second whole run of the slice with the shift SDC fixed (its
+early run passes sdc), and ``make signoff`` from a clean checkout.

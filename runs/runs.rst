@@ -234,5 +234,25 @@ reports (cells, taps and macros).
      - 0
      - 
      - :doc:`r3_trunk_and_signoff`
+   * - T2
+     - top
+     - sign-off, whole (not ended at this record)
+     - -76.2
+     - -17.1
+     - met
+     - 
+     - 0
+     - 
+     - :doc:`r3_trunk_and_signoff`
 
 Empty cells were not recorded for that run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8901bc3``, the last change to ``rtl/``, which
+runs R3 and S3 were built from. The outline is fixed with it, as the
+specification derives it (section Trial layout): the slice is 172.96 x
+200.88 um (34,745 um2) and the die 392.47 x 588.60 um (231,009 um2), 1.5
+times as tall as wide. A later RTL change needs a reason from a report, a
+review or a failing test.

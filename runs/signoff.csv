@@ -1,0 +1,19 @@
+name,figure,value
+mau_slice,bench_back_to_back_headers_per_kcycle,1000
+mau_slice,bench_cycles,22673
+mau_slice,bench_headers_per_kcycle,892
+mau_slice,bench_latency_cycles,13
+mau_slice,bench_workload_end_ns,14585
+mau_slice,bench_workload_start_ns,9795
+mau_slice,cell_area_um2,11946.4
+mau_slice,core_area_um2,19184.5
+mau_slice,die_area_um2,34744.6
+mau_slice,excepted_endpoints,0
+mau_slice,exceptions,2
+mau_slice,hold_slack_ns,0.007675
+mau_slice,period_ns,0.709
+mau_slice,power_mw,51.1284
+mau_slice,setup_slack_ns,-0.049552
+mau_slice,synth_cells,48860
+mau_slice,timed_endpoints,70296
+mau_slice,wire_length_um,691570
