@@ -103,7 +103,9 @@ The worst voltages are at the slices' centres (12 to 17%), and the band
 drops 5 to 8%, so the top's grid from the bumps down is much too weak or
 poorly joined, beyond what the slices' current alone explains. It has not
 been diagnosed. The VSS analysis, the timing audit and the routing check
-were still running.
+were still running. The audit of the functional mode at SS had checked 212
+of the top's 4,245 ports in its first 24 minutes, so at that pace it needs
+several hours; the slice's audit of 1,850 ports took about 35 minutes.
 
 A run of equiv and rtl alone, with ``[[inserted]]`` naming top ports only,
 proved every register of the final netlist against the synthesized one and

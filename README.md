@@ -104,9 +104,13 @@ Open (each miss is listed in `signoff/pending` with its figure):
   equivalence check of the final netlists stands in and passes.
 - Run T2 of the top had not ended at this commit: its timing audit
   (sdc, constrained, exceptions, clocks), routing and the VSS half of IR
-  were still running. All its other checks had reported.
+  were still running, the audit at about 9 of the top's 4,245 ports a
+  minute. All its other checks had reported, so the top has no complete
+  sign-off report yet.
 - The slice's shift-mode SDC now sets its hold budgets to 0; the sign-off
-  check that found this has not run again.
+  check that found this passes in the early run, and the whole run has not
+  been repeated.
+- `make signoff` has not yet been run from a clean checkout.
 
 ## Use
 
