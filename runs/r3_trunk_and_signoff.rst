@@ -84,10 +84,10 @@ folded into ``reset_sweep``), structure (the constant read response and
 unread address bits 1:0, now listed with reasons) and equiv and rtl on the
 16 slice scan inputs that the top's chains join in layout.
 
-T2 ran alone. By the time of this record it had passed size, structure,
+T2 ran alone, in 102 minutes, and passed size, structure,
 design, coverage, bench, gatesim (24 runs), mutants, LVS, placement,
-crossings, DRC, grid, power, parasitics, electrical and corners, and
-failed::
+crossings, DRC, grid, power, parasitics, electrical, corners, exceptions,
+clocks, constrained, sdc, macros, routing and goals. It failed::
 
   fail setup/func/SS: -0.076155 ns (at least 0), in_valid to u_slot_gate.u_icg/ENA; 1506 of 17327 endpoints miss, by 17.05 ns in all
   fail output_setup/func/SS: -0.024882 ns (at least 0), u_slice0/hdr_out_data[455] to out_header[455]; 28 of 2111 endpoints miss
@@ -102,10 +102,10 @@ Its IR analysis of VDD had finished (the report's log)::
 The worst voltages are at the slices' centres (12 to 17%), and the band
 drops 5 to 8%, so the top's grid from the bumps down is much too weak or
 poorly joined, beyond what the slices' current alone explains. It has not
-been diagnosed. The VSS analysis, the timing audit and the routing check
-were still running. The audit of the functional mode at SS had checked 212
-of the top's 4,245 ports in its first 24 minutes, so at that pace it needs
-several hours; the slice's audit of 1,850 ports took about 35 minutes.
+been diagnosed. VSS drops 16.5%. The levels check failed because the
+slice's run S3 is FAIL. Equiv and rtl stopped in T2 on an ``[[inserted]]``
+entry that named the slices' scan pins, which the command does not accept;
+the run of those two checks alone is below.
 
 A run of equiv and rtl alone, with ``[[inserted]]`` naming top ports only,
 proved every register of the final netlist against the synthesized one and

@@ -236,7 +236,7 @@ reports (cells, taps and macros).
      - :doc:`r3_trunk_and_signoff`
    * - T2
      - top
-     - sign-off, whole (not ended at this record)
+     - sign-off, whole
      - -76.2
      - -17.1
      - met

@@ -44,7 +44,7 @@ Figures are from commit `c0aea46`, with the run named in each row
 | Clock skew, flat | 120 ps | 106.7 ps clk, 10.5 ps cfg_clk | flat timing of R3 |
 | Router violations | 0 | slice 0, top 0 | R3 |
 | DRC and LVS | clean | slice clean; top DRC clean (174,196 markers of rules that stock blocks break, not judged), LVS clean | S3, T2 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.44%, top 16.8% on VDD | S3, T2 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.44%, top 16.8% on VDD and 16.5% on VSS | S3, T2 |
 | Power (workload, TT) | | slice 51.1 mW, top 289 mW (total of the IR analysis) | S3, T2 |
 | Throughput, sustained workload | at least 850 headers per 1,000 cycles | 892 | testbench `workload`, RTL and netlists |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back` |
@@ -87,6 +87,9 @@ Closed:
   a bad input (`runs/own_checks.rst`).
 - The whole sign-off of the slice: everything but setup slack passed in S3,
   including DRC, LVS, IR, power, gate-level simulation and crossings.
+- The whole sign-off of the top (T2): 24 checks passed, among them DRC,
+  LVS, routing, gate-level simulation, crossings, mutants, sdc, clocks and
+  exceptions; equiv, rtl, IR, slack and levels failed.
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
@@ -95,18 +98,13 @@ Open (each miss is listed in `signoff/pending` with its figure):
   clock gate, and flat `out_ready` from the top's pin to the slices.
 - Flat clock insertion of `clk`, 691 ps against 650 ps.
 - SLVT share of the top, 26.2% of its cells.
-- Static IR drop of the top: 16.8% on VDD against 2.0%, worst at the
+- Static IR drop of the top: 16.8% on VDD and 16.5% on VSS against 2.0%, worst at the
   slices' centres and 5 to 8% over the band. The top grid has not been
   diagnosed yet.
 - The top's equivalence and RTL comparison in the sign-off command fail
   only on the 16 slice scan inputs that the top's chains join in layout,
   which `[[inserted]]` cannot name (a 'tool:' row); the project's own
   equivalence check of the final netlists stands in and passes.
-- Run T2 of the top had not ended at this commit: its timing audit
-  (sdc, constrained, exceptions, clocks), routing and the VSS half of IR
-  were still running, the audit at about 9 of the top's 4,245 ports a
-  minute. All its other checks had reported, so the top has no complete
-  sign-off report yet.
 - The slice's shift-mode SDC now sets its hold budgets to 0; the sign-off
   check that found this passes in the early run, and the whole run has not
   been repeated.
