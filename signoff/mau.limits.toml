@@ -63,3 +63,7 @@ min = 850
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 231010
