@@ -5,8 +5,10 @@ The plan of the stage was reviewed before design work by reviewers who had
 no part in it and were given only the requirements and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. Rows 1 to 8 come from that
-review. Rows 9 to 12 come from a second review of the amended plan. Every
-fix is part of the Specification.
+review. Rows 9 to 12, 17 and 18 come from a second review of the amended plan.
+Rows 14 to 16 are architecture changes after RTL freeze, each made for the
+run named in its row, and the changed plan was reviewed once more in the
+same way before the RTL. Every fix is part of the Specification.
 
 A row is closed when the run or check that covers it exists and passes.
 Testbench runs are named as in the Verification document. Layout checks are
@@ -172,9 +174,75 @@ command on the RTL and from placement run P7.
        because it put entry slots only at even offsets from the reset.
      - medium
      - The write enables of the action banks and match macros are
-       qualified with the core reset.
+       qualified with the core reset. Context, key select and seed slots,
+       which write at edge 1, are held off the same way, so every kind of
+       slot follows one rule: a write on an edge of the core reset does not
+       happen and is answered SLVERR.
      - ``reset_sweep``, which now places entry, action and context slots at
        every offset from -6 to +6 cycles of the reset's first edge and checks
        memory against the answer
      - closed: ``reset_sweep`` fails on the RTL before the fix and passes
        after it
+   * - 14
+     - ``out_ready`` toggled select flops in all four slices in the cycle it
+       arrived. Flat timing of run R3 missed by 141.9 ps from the pin to the
+       slices' select flops, with about 145 ps of the top's share spent on
+       up to 400 um of wire to slices 0 and 2, and the slice alone missed
+       by 49.6 ps (run S3).
+     - high
+     - The head registers, the output mux and its select copies move into
+       an output stage at the band's east end. Only the select copies, the
+       valid bits and the free flops see ``out_ready``, within 50 um of its
+       pin. The slices keep their FIFOs and pop on a registered free flop.
+       The FIFO bypass goes, so the latency is 14.
+     - flat timing at SS and FF of the ``out_ready``, ``out_free`` and
+       edge 13 paths, ``backpressure``, and ``latency_cycles`` of
+       ``workload``
+     - open
+   * - 15
+     - ``in_valid`` reached the enable of the slot data register's clock
+       gate through the credit count in the cycle it arrived. The gate is
+       clocked about 250 ps ahead of the registers, and run T2 missed by
+       76.2 ps there.
+     - high
+     - The slot data register is loaded while a command waits and no slot
+       is busy, from registered state only. No clock-gate enable on ``clk``
+       depends on a port in the cycle it arrives.
+     - sign-off timing of the top, and ``back_to_back_commands`` and
+       ``reset_sweep`` for the slot data
+     - open
+   * - 16
+     - ``cfg_clk`` came from a divider register, so in RTL it rose a delta
+       after ``clk`` and config registers sampled core registers already
+       updated. Counter reads differed by one cycle between RTL and the
+       netlists, and the testbench read counters only while idle.
+     - medium
+     - ``cfg_clk`` comes from a clock gate on ``clk`` that passes every
+       other pulse, enabled from the ``cfg_phase`` sample register. Both
+       clocks then rise in the same simulation step.
+     - counters read in traffic by the testbench on the RTL and both
+       netlists, and the equivalence of the top with its control checks
+     - open
+   * - 17
+     - The plan gave no minimum length for the resets. A core reset shorter
+       than its synchronizer and registered reset, or too short for the
+       config side to see it, leaves some flops out of reset or lets a
+       ``COMMAND`` issue a slot that the reset then drops.
+     - medium
+     - Both resets must be held for at least 8 ``clk`` cycles, derived in
+       the Specification, section Minimum lengths, and given in the
+       Interface note, section Resets.
+     - ``reset_traffic``, ``reset_sweep`` and ``test_mode``, whose resets
+       are exactly 8 cycles long
+     - closed: the three runs pass
+   * - 18
+     - The plan named CRC-32 without its bit order, reflection, start value
+       or final inversion. The RTL and the reference model could agree on
+       another CRC than the one the pipe's software computes.
+     - medium
+     - The Interface note, section Lookup and rewrite, gives the polynomial,
+       the seed as start value, no reflection, no final inversion and key
+       bit 95 first.
+     - the reference model's CRC checked against a known answer computed
+       independently, and every lookup of the testbench against the model
+     - open

@@ -112,7 +112,7 @@ Top-level ports
      - in
      - 1
      - static
-     - Bypasses the config clock divider and every internal reset
+     - Holds the config clock gate open and bypasses every internal reset
    * - ``scan_in``
      - in
      - 16
@@ -125,8 +125,9 @@ Top-level ports
      - Scan chain outputs
 
 The AXI ports have no ``awprot`` or ``arprot``. ``cfg_clk`` is not a port:
-it is ``clk`` divided by two inside the block, and it rises on the ``clk``
-edge after one at which ``cfg_phase`` was sampled 0. The pipe toggles
+it is ``clk`` with every other pulse removed by a clock gate inside the
+block, and it rises on the ``clk`` edge after one at which ``cfg_phase``
+was sampled 0. The pipe toggles
 ``cfg_phase`` at every ``clk`` edge, 1 in the cycle before each rising edge
 of the fabric's config clock, so ``cfg_clk`` rises on the same ``clk`` edge
 as the fabric's config clock. The AXI port budgets are then
@@ -145,8 +146,8 @@ dispatch queue or the header buffers lack a credit, and while the core is
 in reset.
 
 Headers leave in the order in which they arrived. A header is offered at
-``out_valid`` after edge 12 and is transferred at the first edge with
-``out_ready`` 1, so the latency is 13 cycles when ``out_ready`` is 1.
+``out_valid`` after edge 13 and is transferred at the first edge with
+``out_ready`` 1, so the latency is 14 cycles when ``out_ready`` is 1.
 ``out_valid`` stays 1 and ``out_header`` and ``out_tenant`` stay stable
 until the transfer. ``out_ready`` may toggle in any cycle, with or without
 ``out_valid``.
@@ -458,7 +459,7 @@ Where requests meet
    * - Config reset while a slot is issued
      - The slot completes, but no response is given for it. A new command waits until it is done.
    * - Core reset while a slot is issued
-     - The slot is dropped and its command is answered SLVERR.
+     - The slot is dropped and its command is answered SLVERR. A slot whose write falls on the first edge of the core reset, or on any edge of it, writes nothing and is answered SLVERR, whatever it writes (key select, seeds, context, entry or action word).
 
 Resets
 ------
@@ -627,13 +628,13 @@ to 16k+15 and global rows 512k to 512k+511. Every slice port is timed on
    * - ``hdr_out_data``
      - out
      - 512
-     - 
-     - The slice's containers of the header at the output head
-   * - ``out_ready``
+     - 13
+     - The slice's containers of the result at the head of its output FIFO (the entry at the read pointer), from registers through the read mux
+   * - ``out_free``
      - in
      - 1
      - 
-     - ``out_ready`` of the top, unregistered
+     - The slice's copy of the output stage's free flop; at an edge where it is 1 and the FIFO is not empty the FIFO pops
    * - ``scan_en``
      - in
      - 1
@@ -666,30 +667,33 @@ cycle sees it.
 
 ``act_valid`` is 1 exactly once for each header, in header order. The
 slice then reads the header buffer's head, computes the result at edges 11
-and 12, and writes it to its output buffer.
+and 12, and writes it to its output FIFO at edge 12.
 
 Output buffer
 ~~~~~~~~~~~~~
 
-The output buffer is the same logic in each slice (512 result bits) and in
-the top (the tenant), so all five copies hold the same state. It has an
-8-entry FIFO and two head registers H0 and H1 with valid bits V0 and V1
-and a select flop ``sel``. In every cycle:
+The output buffer is an 8-entry FIFO of results in each slice (512 bits)
+and in the top (the tenant), and an output stage in the top. All five FIFOs
+hold the same state. The output stage has two head registers H0 and H1 of
+2,054 bits (``out_header`` and ``out_tenant``) with valid bits V0 and V1,
+a select flop ``sel``, and a free flop F, which is always the inverse of
+``V0 & V1``. All are 0 in reset except F, which is 1. In every cycle:
 
-* ``out_valid = V[sel]`` and the output is ``H[sel]``.
+* ``out_valid = V[sel]``, and ``out_header`` and ``out_tenant`` are
+  ``H[sel]``.
 * At an edge where ``out_ready`` and ``V[sel]`` are 1, ``V[sel]`` is
   cleared and ``sel`` is inverted. Only this step sees ``out_ready``.
-* The load target is ``~sel`` when ``V[sel]`` is 1, else ``sel``. When
-  the target's valid bit was 0 before the edge, the target is loaded from
-  the FIFO's head, or from the result of edge 12 when the FIFO is empty,
-  and its valid bit is set.
-* A result that is not loaded into a head is written to the FIFO.
-* With no result and an empty FIFO nothing is loaded, and the target's
-  valid bit stays 0.
+* The load target is ``~sel`` when ``V[sel]`` is 1, else ``sel``. At an
+  edge where F is 1 and the FIFOs are not empty, the target is loaded from
+  the FIFOs' heads, its valid bit is set, and every FIFO pops. F is 1
+  exactly when the target's valid bit is 0.
+* The result of edge 12 is always written to the FIFOs, so a header is
+  loaded into a head at edge 13 at the earliest.
 
-The FIFO's eight entries are the credits of the fetch stage: one is taken
-when a header's fetch is issued and returned when the header leaves the
-FIFO or passes it.
+A slice sees F at its ``out_free`` pin and pops when it is 1 and the
+slice's FIFO is not empty. The FIFO's eight entries are the credits of the
+fetch stage: one is taken when a header's fetch is issued and returned when
+the header leaves the FIFO.
 
 Port budgets
 ------------
@@ -702,7 +706,7 @@ logic.
 Hold budgets count from the same mean arrival. An input that a top register
 launches keeps its old value for at least 20 ps, the least clock-to-output
 of an LVT flop at FF (26 ps) less some margin. An input fed from a top port
-(``hdr_in_data``, ``out_ready``, and ``rst_n``, which comes from the pin in
+(``hdr_in_data``, and ``rst_n``, which comes from the pin in
 test mode) keeps it for at least 10 ps, the top's port buffer. Every other
 port, and every output, has a hold budget of 0 ps. Without these budgets the
 slice padded its action word inputs with delay cells for hold at FF, which
@@ -774,15 +778,15 @@ then cost their setup at SS. Flat timing checks the top's side.
      - 
      - 239
    * - ``hdr_out_data``
-     - select flop to top port
+     - edge 13, FIFO entry to the top's head register
      - 
-     - 460
-     - 229
-   * - ``out_ready``
-     - top port to select flops
-     - 540
+     - 380
+     - 309
+   * - ``out_free``
+     - top free flop to the FIFO pointers
+     - 300
      - 
-     - 149
+     - 389
 
 The slice share is the period less the budget and the 20 ps setup
 uncertainty. The top's share of each crossing is the budget less its own

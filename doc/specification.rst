@@ -84,16 +84,20 @@ owns containers 16k to 16k+15 and global rows 512k to 512k+511.
    * - action ALUs
      - slice
      - One 32-bit ALU for each writable container.
-   * - output buffer
+   * - output FIFO
      - slice, top
-     - 8-entry FIFO of results and two head registers at the east edge. The
-       top keeps the same logic for valid bits and tenants.
+     - 8-entry FIFO of results at the slice's east edge. The top keeps the
+       same FIFO for the tenants.
+   * - output stage
+     - top
+     - Two head registers of header and tenant, the output mux and its
+       select copies, at the band's east end beside ``out_ready``.
    * - config
      - top
      - AXI4-Lite slave, staging registers, write slots and counters.
 
-The memories stand behind wrappers, as do the clock gates, the clock divider
-and the synchronizers. The kit's Verilog model of ``fakeregfile_64x64`` has
+The memories stand behind wrappers, as do the clock gates and the
+synchronizers. The kit's Verilog model of ``fakeregfile_64x64`` has
 the wrong ports, so simulation uses the project's own model of it.
 
 The sizing parameter
@@ -196,10 +200,13 @@ header to the one at which the next stage takes it.
      - instruction choice and operand select
    * - 12
      -
-     - operation and result select into the output buffer
+     - operation and result select into the output FIFO
+   * - 13
+     - head registers of the output stage, loaded from the slices' FIFOs
+     -
 
-``out_valid`` rises after edge 12 and the next stage can take the header at
-edge 13, so the latency is 13 cycles against the specification's 14.
+``out_valid`` rises after edge 13 and the next stage can take the header at
+edge 14, so the latency is 14 cycles, the specification's bound.
 
 Three stages are the tightest, and we check them first at placement:
 
@@ -209,8 +216,8 @@ Three stages are the tightest, and we check them first at placement:
   equality follows (96 key bits, tenant, table and valid),
 * the action remap at edge 8, which drives the bank address pins directly.
 
-The spare cycle goes to whichever of the three fails. No other stage may be
-added, because a second one would use the whole 14-cycle bound.
+The spare cycle of the first plan went to the output stage (section Output
+handshake), so no other stage may be added.
 
 The ALU takes two stages (edges 11 and 12). Operand select (a 16:1 mux), a
 32-bit prefix adder and the result select come to about 940 ps at SS, which
@@ -260,10 +267,10 @@ clears, which costs cycles but loses nothing.
      - dispatch
      - 6
      - 8
-   * - output buffer
+   * - output FIFO
      - 512 result bits (per slice)
      - fetch
-     - 7
+     - 6
      - 8
 
 The loops are counted as follows:
@@ -284,13 +291,11 @@ The loops are counted as follows:
   fetches leave the queue at edge 8 at the earliest, where the return is
   counted, and dispatch can use the credit at edge 9. The loop is 6 cycles,
   and the 8 entries leave 2 for collisions.
-* Output buffer. Fetch takes a credit at edge 8. The result enters the output
-  buffer at edge 12 and the header is handed on at edge 13 at the earliest.
-  The transfer is seen in registered state at edge 14, and a fetch can use
-  the credit at edge 15. The loop is 7 cycles and the depth 8. The Interface
-  note returns the credit when the header passes the FIFO or leaves it
-  (section Output buffer), which is at edge 12 at one header a cycle, so the
-  loop in the RTL is at most 7 cycles and 8 entries cover it either way.
+* Output buffer. Fetch takes a credit at edge 8. The result is written to
+  the FIFO at edge 12 and leaves it for a head register of the output stage
+  at edge 13 at the earliest, where the return is counted. A fetch can use
+  the credit at edge 14, so the loop is 6 cycles, and the 8 entries leave 2
+  for a stalled output.
 
 ``in_ready`` is a register. It is set one cycle ahead from the credits left
 after each edge, so it never depends on ``in_valid`` or on any logic after
@@ -302,23 +307,39 @@ Output handshake
 ~~~~~~~~~~~~~~~~
 
 ``out_ready`` arrives 355 ps into the cycle, which leaves 709 - 355 - 20 =
-334 ps. A same-cycle load enable into all 2,048 head flops of a single head
-register cannot close in that time. It needs about 170 clock-gate enables
-spread up to about 440 um from the pin, and the best placement misses by
-about 60 ps (both figures are estimates). We therefore use two head
-registers in each slice, read through a 2:1 mux whose select flop toggles on
-every transfer:
+334 ps. The first plan kept two head registers in each slice and let
+``out_ready`` toggle their select flops in the same cycle. Flat timing of
+that layout missed by 141.9 ps: the top's share of the path, up to about
+400 um of wire from the east pin to slices 0 and 2, took about 145 ps, and
+no placement or buffering shortens that wire. We therefore keep every
+same-cycle load of ``out_ready`` within about 50 um of its pin, in an output
+stage at the band's east end:
 
-* Only the select flops (copied about 16 times a slice, beside the
-  ``out_header`` pins) and the top's copy of the valid bits see ``out_ready``
-  in the cycle it arrives.
-* The head registers and the FIFO are loaded a cycle later from registered
-  state.
-* The top keeps its own copy of the output buffer's valid bits and tenants,
-  which drives ``out_valid`` and ``out_tenant``.
+* Each slice keeps its 8-entry result FIFO and offers the entry at its read
+  pointer at ``hdr_out_data``, straight from registers through the read mux.
+* The output stage holds two head registers H0 and H1 of 2,054 bits (the
+  header and the tenant), each loaded through clock gates, one for each
+  slice's 512 bits and one for the tenant. They are read through a 2:1 mux
+  whose select flop toggles on every transfer. The select flop is copied 65
+  times, one for every 32 header bits and one for the tenant and
+  ``out_valid``.
+* Only the select copies, the valid bits V0 and V1 and the free flops see
+  ``out_ready`` in the cycle it arrives. They stand within 50 um of the pin.
+* A free flop holds whether a head register is free after the edge. One
+  copy for each slice drives its ``out_free`` pin, so a slice pops its FIFO
+  over a full-cycle path from a register, and the top's copy of the FIFO,
+  which holds the tenants, pops with it.
+* The heads are loaded a cycle later from registered state, and the mux
+  selects are driven from registers, so the paths from the slices to the
+  heads and from the heads to the ``out_header`` pins each have a whole
+  cycle less their budgets.
 
-The exact update rule is in the Interface note, section Output buffer. All
-five copies hold the same state.
+A result always enters the FIFO at edge 12, and the heads take it at edge
+13 at the earliest. That costs the cycle by which the FIFO used to be
+bypassed, and the latency becomes 14. The exact update rule is in the
+Interface note, section Output buffer. The slices' FIFOs and the top's copy
+hold the same state, because they are written by the same ``act_valid`` and
+popped by copies of one free flop.
 
 Configuration and write slots
 -----------------------------
@@ -329,7 +350,11 @@ section Configuration registers. A command is written into the staging words
 and the ``COMMAND`` register, and becomes a write slot in the header stream:
 
 * At issue the staging words are copied into a slot data register on the
-  core side, so the next command's staging writes can start at once.
+  core side, so the next command's staging writes can start at once. That
+  register is loaded at every edge while a command is requested, not yet
+  acknowledged and no slot is busy, so its clock gate's enable comes from
+  registers only. The staging words are stable while the command is
+  requested, so the copy at the issue edge is the command's.
 * ``in_ready`` is held low for one cycle and the slot takes that header's
   place in the pipeline.
 * The slot passes the dispatch and fetch queues in order with the headers.
@@ -342,6 +367,11 @@ and the ``COMMAND`` register, and becomes a write slot in the header stream:
   at a fixed edge.
 * The write response is given when the memory write is done. A slot that a
   core reset drops is answered SLVERR.
+* No slot writes on an edge at which the core reset is asserted. The write
+  enables of key select, the seeds, the contexts, the match macros and the
+  action banks are all qualified with the core reset, so a slot whose write
+  falls on that edge is dropped, writes nothing and is answered SLVERR,
+  whatever its kind.
 
 The slot's busy flag is kept on the core side. It is set at issue and
 cleared only when the slot's memory write is done or by a core reset. A new
@@ -365,29 +395,43 @@ There are two clocks, and no asynchronous clocks.
 
 * ``clk`` enters at the south-west corner, where the pipe's clock spine ends.
   Its period is 709 ps (1.41 GHz), and 4 ns (250 MHz) in scan shift.
-* ``cfg_clk`` is ``clk`` divided by two inside the block, at 1,418 ps
-  (705 MHz). It is not a port.
+* ``cfg_clk`` is ``clk`` with every other pulse removed by a clock gate
+  inside the block, so its period is 1,418 ps (705 MHz). It is not a port.
 
-A register beside the pin samples ``cfg_phase`` at every ``clk`` edge, and
-the divider register takes the inverse of that sample. Its output drives
-``cfg_clk`` through the clock mux. The pipe drives
-``cfg_phase`` to 1 in the ``clk`` cycle before each rising edge of the
-fabric's config clock, so it toggles at every ``clk`` edge. ``cfg_clk``
-rises on the edge after one where ``cfg_phase`` was sampled 0. As the
-pipe toggles it, that is the edge where ``cfg_phase`` is 1 and on which the
-fabric's config clock rises, so every stage's ``cfg_clk`` is in
-phase with the fabric. The AXI budgets then hold against the fabric's clock
-as well as against ``cfg_clk``, and the testbench drives the AXI side from a
-fabric clock of its own with ``cfg_phase`` derived as above.
+The config clock gate (an ICGx1 behind the clock gate wrapper) takes
+``clk`` from the top's tree. Its enable is the inverse of a register that
+samples ``cfg_phase`` at every ``clk`` edge. The pipe drives ``cfg_phase``
+to 1 in the ``clk`` cycle before each rising edge of the fabric's config
+clock, so it toggles at every ``clk`` edge, and the sample is 0 in exactly
+that cycle. The gate then passes the ``clk`` pulse that starts at the
+fabric's edge, so every stage's ``cfg_clk`` rises with the fabric's config
+clock. Each ``cfg_clk`` pulse is the high phase of one ``clk`` cycle, and
+it rises on the same ``clk`` edge as every ``clk`` register, so in
+simulation both domains sample at that edge before either updates, exactly
+as the gates do. The AXI budgets hold against the fabric's clock as well as
+against ``cfg_clk``, and the testbench drives the AXI side from a fabric
+clock of its own with ``cfg_phase`` derived as above.
 
 * ``cfg_phase`` has a 300 ps input budget against ``clk`` and a 0 ps hold
-  budget, like the other inputs on ``clk``.
-* The divider register has no reset and is on no scan chain, because it
-  drives a clock.
+  budget, like the other inputs on ``clk``. It reaches only the sample
+  register, so it never drives a clock gate's enable in the cycle it
+  arrives.
+* The constraints create ``cfg_clk`` on the gate's output as a clock
+  generated from ``clk`` with the edges 1, 2 and 5 of ``clk``.
 * Paths between ``clk`` and ``cfg_clk`` are synchronous and are timed as
   ordinary paths between the two clocks, with no exception.
-* In test mode (``test_mode`` 1) the clock mux passes ``clk`` as ``cfg_clk``,
-  so every flop shifts on one clock.
+* In test mode (``test_mode`` 1) the gate's test enable is held, so it
+  passes every ``clk`` pulse as ``cfg_clk`` and every flop shifts on one
+  clock.
+
+No clock gate's enable depends on a top port in the cycle the port's value
+arrives, because the gates are clocked ahead of the registers by the tree
+below them. Every enable on ``clk`` comes from registers. The write slot's
+data register is loaded while a command waits and no slot is busy, from
+registered state only (section Configuration and write slots). The AXI
+inputs drive the enables of the staging and ``COMMAND`` registers within
+their own cycle of 1,418 ps, where the 780 ps budget leaves the gates over
+300 ps after the tree's lead, and the timing checks cover them.
 
 Resets
 ------
@@ -442,18 +486,20 @@ pin, so that shift never resets a flop.
 Scan and clock gating
 ---------------------
 
-We use full scan. Every flop except the divider register is on a chain.
+We use full scan. Every flop is on a chain.
 
 * Each slice has 4 chains, with ``scan_in`` and ``scan_out`` of 4 bits.
-* The top has 16 chains at its ports. Top chain k runs through its share of
-  the top flops and then through chain k mod 4 of slice k/4 (integer
-  division), so chains 0 to 3 end in slice 0 and chains 12 to 15 in slice 3.
+* The top has 16 chains at its ports. Top chain k runs from its port into
+  chain k mod 4 of slice k/4 (integer division) and then through its share
+  of the top flops to its ``scan_out`` port, so chains 0 to 3 start in
+  slice 0 and chains 12 to 15 in slice 3. A slice's ``scan_in`` pins are
+  then driven by the top's ``scan_in`` ports in the layout, as in the RTL.
 * No chain ends on a synchronizer's first stage. That flop can go
   metastable in function, so its output drives only its second stage and
   the next scan input, and never a port.
 * ``scan_en`` selects shift and is also the test enable of every clock gate.
-* ``test_mode`` bypasses the clock divider and every internal reset, as
-  above.
+* ``test_mode`` holds the config clock gate open and bypasses every
+  internal reset, as above.
 
 Shift runs at 250 MHz. The top flops are shared evenly over the 16 chains,
 so the chains differ in length only by the slice chains, which the slice's
@@ -462,7 +508,8 @@ own stitching balances.
 Every register group with a load enable has a clock gate (the ICGx1 cell
 behind the clock gate wrapper, with its test enable on SE). This includes
 the buffer entries, the head registers, the action registers and the
-macros' clock pins.
+macros' clock pins. The config clock gate is the one gate whose test enable
+is ``test_mode`` rather than ``scan_en``.
 
 Floorplan
 ---------
@@ -504,7 +551,7 @@ tall.
 The eight macros stand in one row along the slice's north edge, which faces
 the band. They are mirrored in pairs so that each pair's pins share one
 channel, and the row is 8 x 16.72 = 134 um long. The header buffer, the ALUs
-and the output buffer fill the part south of the macros, about 119 um deep.
+and the output FIFO fill the part south of the macros, about 119 um deep.
 The macros block M1 to M4 only, so the north-edge pins route over them on M5.
 
 Slices 2 and 3 are mirrored about the x axis (MX), so their north edge also
@@ -528,6 +575,11 @@ Top
   0 and 2 send theirs out over slices 1 and 3. Repeaters stand in the
   channels between slices, which are at most 12 um wide.
 * The edge strips hold the port buffers.
+* The output stage stands at the band's east end. Its select copies, valid
+  bits and free flops are kept in a placement region within 50 um of the
+  ``out_ready`` pin. Its 2 x 2,054 head flops and the mux, about 2,000 um2
+  with their buffers, take the band east of the action banks and the east
+  strip.
 
 Trial layout
 ~~~~~~~~~~~~
@@ -599,11 +651,10 @@ Pins
    * - slice
      - north
      - ``key_*``, ``probe_*``, ``hit_*``, ``act_*``, ``clk``, ``rst_n``,
-       ``scan_*``, and ``out_ready`` at the east corner
+       ``scan_*``, and ``out_free`` at the east corner
 
-``out_ready`` enters the slice on the band side because the top's share of
-that crossing runs along the band to slices 0 and 2, and is the longer
-part.
+``out_free`` enters the slice on the band side at the east corner, nearest
+the output stage.
 
 The slice's north edge carries 920 signal pins on 166 um, one every 0.18 um,
 which is one pin in about four M5 tracks (48 nm pitch). Its west and east
@@ -620,7 +671,7 @@ Clock tree
 ----------
 
 * Insertion delay is at most 650 ps for ``clk`` and 765 ps for ``cfg_clk``.
-  The config tree starts behind the divider register and the clock mux.
+  The config tree starts behind the config clock gate.
 * Skew is at most 120 ps over all sinks of a clock at both levels, measured
   flat.
 * The trunk runs from the pin up the west strip to the band and along it.
@@ -643,13 +694,12 @@ buffer at the trunk's centre. Delay buffers in front of its root bring the
 mean of the top's registers to the mean tap arrival plus the middle of the
 slice's insertion, so both levels see one mean arrival.
 
-The divider register is clocked from its own branch about 300 ps ahead of
-the registers, because the config tree behind the clock mux takes about
-that long. So that ``cfg_phase`` keeps the budget of an ordinary input, an
-ordinary register samples it first, and the divider register reads that
-sample. The config tree is then
+The config clock gate is clocked from its own branch, ahead of the
+registers by the delay of the config tree behind it, and the config tree is
 padded to the mean of the ``clk`` registers, so paths between the two clocks
-see no skew.
+see no skew. The gate's enable comes from the ``cfg_phase`` sample register,
+which hangs on the register tree, so the enable has the cycle less that
+lead, which is the budget of the slot and buffer clock gates too.
 
 Power
 -----
@@ -725,14 +775,14 @@ top port.
      - top action data register to the slice's action register
      - 450
      - 239
-   * - output
-     - slice select flop to the ``out_header`` port (300 ps external)
-     - 160
-     - 229
-   * - ``out_ready``
-     - ``out_ready`` port (355 ps external) to the slice's select flops
-     - 145
-     - 189
+   * - edge 13
+     - slice FIFO entry, through the read mux, to the top's head register
+     - 380
+     - 309
+   * - ``out_free``
+     - top free flop to the slice's FIFO pointers
+     - 300
+     - 389
 
 Flat timing with extracted parasitics of both levels, at SS and FF, is the
 final check of every crossing.
