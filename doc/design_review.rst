@@ -7,8 +7,8 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. Rows 1 to 8 come from that
 review. Rows 9 to 12, 17 and 18 come from a second review of the amended plan.
 Rows 14 to 16 are architecture changes after RTL freeze, each made for the
-run named in its row, and the changed plan was reviewed once more in the
-same way before the RTL. Every fix is part of the Specification.
+run named in its row. The changed plan was reviewed once more in the same
+way before the RTL, and rows 19 to 25 come from that review. Every fix is part of the Specification.
 
 A row is closed when the run or check that covers it exists and passes.
 Testbench runs are named as in the Verification document. Layout checks are
@@ -245,4 +245,70 @@ command on the RTL and from placement run P7.
        bit 95 first.
      - the reference model's CRC checked against a known answer computed
        independently, and every lookup of the testbench against the model
+     - open
+   * - 19
+     - A staging write taken while a command waits for issue changes the
+       command: with ``out_ready`` held at 0 the slot cannot issue, the slot
+       data register is loaded at every edge, and a ``STAGE0`` write of new
+       data lands in the entry that the waiting command then writes.
+     - high
+     - Every AXI write waits from a ``COMMAND`` write until the command is
+       issued.
+     - a staging write directly after ``COMMAND`` with ``out_ready`` held
+       at 0, checked through a lookup
+     - open
+   * - 20
+     - The plan did not say how a core reset meets a command that waits for
+       issue, or a slot that wrote just before the reset's first edge.
+     - medium
+     - A waiting command is dropped and answered SLVERR. A slot that wrote
+       before the reset is answered OKAY, because the core keeps the slot's
+       error flag through the reset (Interface note, Commands).
+     - ``reset_sweep`` (resets at each cycle after the ``COMMAND`` and at
+       every offset of the slot's write)
+     - open
+   * - 21
+     - The rule that no clock-gate enable depends on a port contradicted
+       the rule that every register group with a load enable has a gate
+       (the select copies would gate on ``out_ready``), the AXI gates and
+       the test enables.
+     - medium
+     - The rule covers functional enables on ``clk``. The flops that see
+       ``out_ready`` hold through a mux, and the AXI and test enables are
+       named as exceptions.
+     - sign-off timing of both levels, and the list of clock-gate enables
+       in the RTL
+     - open
+   * - 22
+     - A ``cfg_clk`` made with edges 1, 2 and 5 in scan shift would time
+       the config flops at twice their real period, since the gate passes
+       every pulse there.
+     - low
+     - Only the functional constraints create ``cfg_clk``; in shift the
+       config flops are timed on ``clk``.
+     - the sign-off command's clock and timing checks in the shift mode
+     - open
+   * - 23
+     - The slice pin counts were stale: 921 north pins with ``out_free``,
+       512 on the east edge, on the 172.96 um outline.
+     - low
+     - The Specification's Pins section is corrected.
+     - the floorplan check of pin sides
+     - closed: text corrected
+   * - 24
+     - With the heads out of the slice, its utilization falls below 63% on
+       the frozen outline (about 61.6% by the plan's own figures).
+     - low
+     - No outline change: the outline was frozen at RTL freeze, and the
+       floorplan check allows 63% within 2 points. The measured
+       utilization is reported by the floorplan check.
+     - the floorplan check's utilization
+     - open
+   * - 25
+     - A reset of the 4,108 head flops would cost about 4,108 AND gates and
+       open the head gates in reset, with no function, since
+       ``out_header`` has no meaning while ``out_valid`` is 0.
+     - low
+     - Only V0, V1, ``sel`` and F are reset. The heads have none.
+     - the four-state reset simulation (``out_valid`` known and 0 in reset)
      - open

@@ -420,15 +420,25 @@ Commands
      - the command ends at once with SLVERR
 
 A write to ``COMMAND`` is taken when no command is busy. While one is busy,
-the write waits with ``s_axi_awready`` and ``s_axi_wready`` low. At issue,
-the staging words are copied to the core side, so they can be written for
-the next command at once. The command becomes a write slot: ``in_ready``
+the write waits with ``s_axi_awready`` and ``s_axi_wready`` low. From a
+``COMMAND`` write until the core has issued the command, every AXI write
+waits in the same way, so the staging words cannot change under a command
+that waits for a header's place. At issue, the staging words are copied to
+the core side, so they can be written for the next command at once. The command becomes a write slot: ``in_ready``
 is 0 for one cycle and the slot takes that header's place in the pipeline.
 The slot writes key select, seeds and context at edge 1, an entry when it
 reaches its slice's probe register, and an action word when it reaches
 the action banks. The write response comes when that memory write is done:
 OKAY, or SLVERR if a core reset dropped the slot. ``STATUS`` bit 0 is 1
 from the ``COMMAND`` write until the slot is done or dropped.
+
+A core reset meets a command in one of three ways. A command that still
+waits for issue when the config side sees the core in reset is dropped,
+never issued, and answered SLVERR. A slot that was issued but has not
+written is dropped and answered SLVERR. A slot whose write was done before
+the reset's first edge is answered OKAY, because the core keeps the
+slot's error flag through the reset and sets it only for a slot that the
+reset drops.
 
 Key select and the hash seeds are configuration, like the memories: no
 reset changes them. They and every memory must be written after power-up
@@ -452,6 +462,10 @@ Where requests meet
      - The channels are independent. A read taken at the same edge as a write to the same register returns the old value.
    * - ``COMMAND`` write while a command is busy
      - Waits, as above, and is then taken.
+   * - Any AXI write while a command waits for issue
+     - Waits with ``s_axi_awready`` and ``s_axi_wready`` low until the command is issued, and is then taken.
+   * - Core reset while a command waits for issue
+     - The command is dropped, never issued, and answered SLVERR.
    * - ``COMMAND`` write while the core is in reset
      - Is answered SLVERR at once and issues nothing.
    * - Any AXI request while the config side is in reset
@@ -677,7 +691,9 @@ and in the top (the tenant), and an output stage in the top. All five FIFOs
 hold the same state. The output stage has two head registers H0 and H1 of
 2,054 bits (``out_header`` and ``out_tenant``) with valid bits V0 and V1,
 a select flop ``sel``, and a free flop F, which is always the inverse of
-``V0 & V1``. All are 0 in reset except F, which is 1. In every cycle:
+``V0 & V1``. A core reset clears V0, V1 and ``sel`` and sets F. The head
+registers have no reset, and ``out_header`` and ``out_tenant`` have no
+meaning while ``out_valid`` is 0. In every cycle:
 
 * ``out_valid = V[sel]``, and ``out_header`` and ``out_tenant`` are
   ``H[sel]``.

@@ -353,8 +353,9 @@ and the ``COMMAND`` register, and becomes a write slot in the header stream:
   core side, so the next command's staging writes can start at once. That
   register is loaded at every edge while a command is requested, not yet
   acknowledged and no slot is busy, so its clock gate's enable comes from
-  registers only. The staging words are stable while the command is
-  requested, so the copy at the issue edge is the command's.
+  registers only. Every AXI write waits from the ``COMMAND`` write until
+  issue, so the staging words are stable while the command is requested,
+  and the copy at the issue edge is the command's.
 * ``in_ready`` is held low for one cycle and the slot takes that header's
   place in the pipeline.
 * The slot passes the dispatch and fetch queues in order with the headers.
@@ -416,22 +417,30 @@ clock of its own with ``cfg_phase`` derived as above.
   budget, like the other inputs on ``clk``. It reaches only the sample
   register, so it never drives a clock gate's enable in the cycle it
   arrives.
-* The constraints create ``cfg_clk`` on the gate's output as a clock
-  generated from ``clk`` with the edges 1, 2 and 5 of ``clk``.
+* The functional constraints create ``cfg_clk`` on the gate's output as a
+  clock generated from ``clk`` with the edges 1, 2 and 5 of ``clk``. In scan
+  shift the gate passes every pulse, so the shift constraints time the
+  config flops on ``clk`` itself.
 * Paths between ``clk`` and ``cfg_clk`` are synchronous and are timed as
   ordinary paths between the two clocks, with no exception.
 * In test mode (``test_mode`` 1) the gate's test enable is held, so it
   passes every ``clk`` pulse as ``cfg_clk`` and every flop shifts on one
   clock.
 
-No clock gate's enable depends on a top port in the cycle the port's value
-arrives, because the gates are clocked ahead of the registers by the tree
-below them. Every enable on ``clk`` comes from registers. The write slot's
-data register is loaded while a command waits and no slot is busy, from
-registered state only (section Configuration and write slots). The AXI
-inputs drive the enables of the staging and ``COMMAND`` registers within
-their own cycle of 1,418 ps, where the 780 ps budget leaves the gates over
-300 ps after the tree's lead, and the timing checks cover them.
+No functional clock-gate enable on ``clk`` depends on a top port in the
+cycle the port's value arrives, because the gates are clocked ahead of the
+registers by the tree below them. Every such enable comes from registers.
+The write slot's data register is loaded while a command waits and no slot
+is busy, from registered state only (section Configuration and write
+slots). The flops that see ``out_ready`` in its own cycle (section Output
+handshake) have no clock gate but a hold mux. Two exceptions are
+deliberate:
+
+* The AXI inputs drive the enables of the staging and ``COMMAND`` gates
+  within their own ``cfg_clk`` cycle of 1,418 ps, where the 780 ps budget
+  leaves the gates over 300 ps after the tree's lead. Timing covers them.
+* ``scan_en`` drives every gate's test enable and ``test_mode`` the config
+  gate's. Both are held at 0 by case analysis in the functional mode.
 
 Resets
 ------
@@ -508,8 +517,10 @@ own stitching balances.
 Every register group with a load enable has a clock gate (the ICGx1 cell
 behind the clock gate wrapper, with its test enable on SE). This includes
 the buffer entries, the head registers, the action registers and the
-macros' clock pins. The config clock gate is the one gate whose test enable
-is ``test_mode`` rather than ``scan_en``.
+macros' clock pins. The exceptions are the flops of the output stage that
+see ``out_ready`` in its own cycle, which hold their state through a mux.
+The config clock gate is the one gate whose test enable is ``test_mode``
+rather than ``scan_en``.
 
 Floorplan
 ---------
@@ -656,9 +667,9 @@ Pins
 ``out_free`` enters the slice on the band side at the east corner, nearest
 the output stage.
 
-The slice's north edge carries 920 signal pins on 166 um, one every 0.18 um,
-which is one pin in about four M5 tracks (48 nm pitch). Its west and east
-edges carry 514 and 513 pins on 203 um.
+The slice's north edge carries 921 signal pins on 172.96 um, one every
+0.19 um, which is one pin in about four M5 tracks (48 nm pitch). Its west
+and east edges carry 514 and 512 pins on 200.88 um.
 
 Layers
 ~~~~~~
