@@ -6,8 +6,6 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-set_thread_count 8
-
 # LEVEL SETTINGS
 source $flow_dir/$design.tcl
 
