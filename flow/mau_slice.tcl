@@ -53,8 +53,11 @@ set scan_exclude {}
 set scan_no_tail {*first_stage*}
 
 # CLOCK TREE
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx4_ASAP7_75t_L
+# BUFx12 takes 34 ps a stage at SS into 23 fF, against 27 ps for BUFx12f and
+# BUFx16f. Under a BUFx4 root the tree builder also added four levels, since
+# that root cannot drive the long wire from the pin across the macro row.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_max_slew 50
 set clock_max_skew 60
