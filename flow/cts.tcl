@@ -428,6 +428,32 @@ if {[info exists clock_trunk_cell]} {
 } else {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$clock_tree_options
+
+  # ROOT AT THE PIN
+  # The tree builder puts its root among the sinks, so the wire from the
+  # clock pin runs on unbuffered past the macro row, driven only from
+  # outside. The root is moved to the nearest row under the pin. It is
+  # common to every sink, so skew stays as built.
+  set port_net [[$block findBTerm clk] getNet]
+  set root_pins [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $root_pins] != 1} {
+    error "clk drives [llength $root_pins] pins after the tree, not one root"
+  }
+  set root [[lindex $root_pins 0] getInst]
+  if {[[$root getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+    error "clk drives [$root getName], which is not a tree buffer"
+  }
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set root_box [$root getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax] - [$root_box getDX]) / 2}]
+  set root_y [expr {[$port_box yMin] - [$root_box getDY]}]
+  $root setLocation $root_x $root_y
+  detailed_placement
+  lassign [$root getLocation] root_x root_y
+  puts [format "clock root: %s at %.2f %.2f" [$root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 }
 
 # PORT BUDGETS
