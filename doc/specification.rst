@@ -625,7 +625,7 @@ Clock tree
   flat.
 * The trunk runs from the pin up the west strip to the band and along it.
   The slice taps are on the slices' north edges.
-* The top delivers each slice tap about one slice insertion (about 300 ps
+* The top delivers each slice tap about one slice insertion (about 280 ps
   at SS) ahead of its own registers, so that slice and top registers
   see the same mean arrival and the port budgets hold.
 * Macro clock pins hang on the register tree.
@@ -637,7 +637,9 @@ branch, on M6 and M7 with double spacing. It runs 481 um from the pin to the
 centre of the four taps in segments of at most 100 um, splits once for each
 row of slices, and ends in one tap inverter beside each slice's clock pin,
 so the four taps are equally far from the pin. The slice's own tree takes
-about 300 to 340 ps from its pin to its registers at SS. The top's
+about 260 to 300 ps from its pin to its registers at SS. It is built of
+BUFx12f and BUFx16f under a BUFx16f root, which stands in the row under
+the pin, at the south edge of the macro row. The top's
 registers, macros and clock gates hang on a tree of their own below a branch
 buffer at the trunk's centre. Delay buffers in front of its root bring the
 mean of the top's registers to the mean tap arrival plus the middle of the

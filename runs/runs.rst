@@ -244,6 +244,16 @@ reports (cells, taps and macros).
      - 0
      - 
      - :doc:`r3_trunk_and_signoff`
+   * - R4
+     - slice
+     - routed repair
+     - -37.3 (-57.6 routed)
+     - -4.6
+     - +10.1
+     - 444 at global route, none after detailed route
+     - 0
+     - 23,312
+     - :doc:`r4_slice_clock_tree`
 
 Empty cells were not recorded for that run.
 
