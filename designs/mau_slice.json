@@ -28,14 +28,14 @@
     "top": "mau_tb",
     "files": [
       "rtl/mau.sv",
-      "rtl/mau_clock_divider.sv",
-      "rtl/mau_clock_mux.sv",
       "rtl/mau_config.sv",
+      "rtl/mau_config_clock.sv",
       "rtl/mau_counters.sv",
       "rtl/mau_dispatch.sv",
       "rtl/mau_fetch.sv",
       "rtl/mau_hash.sv",
       "rtl/mau_lookup.sv",
+      "rtl/mau_out_stage.sv",
       "rtl/mau_queue.sv",
       "rtl/mau_regfile_64x64.sv",
       "rtl/mau_reset.sv",

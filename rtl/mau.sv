@@ -69,13 +69,9 @@ module mau (
   logic             slot_action;
   logic             slot_entry_valid;
   logic [10:0]      slot_entry_index;
+  logic             slot_load;
   logic             slot_clk;
-  logic             config_phase;
-  logic             status_load;
-  logic             status_acknowledge;
-  logic             status_busy;
-  logic             status_error;
-  logic             status_core_reset;
+  logic             core_in_reset;
 
   logic             header_accept;
   logic             dispatch_take;
@@ -129,6 +125,8 @@ module mau (
   logic [1:0]       act_valid_delay;
   logic [5:0]       act_tenant_delay [2];
   logic             credit_return;
+  logic [2047:0]    slice_data;
+  logic [3:0]       slice_free;
 
   logic             dispatch_return;
   logic             fetch_return;
@@ -140,7 +138,7 @@ module mau (
   logic [1:0]       action_miss;
 
   // CLOCKS AND RESETS
-  mau_clock_divider u_clock_divider (
+  mau_config_clock u_config_clock (
     .clk       (clk),
     .cfg_phase (cfg_phase),
     .test_mode (test_mode),
@@ -185,20 +183,23 @@ module mau (
     .command_way      (command_way),
     .command_index    (command_index),
     .staging          (staging),
-    .slot_acknowledge (status_acknowledge),
-    .slot_busy        (status_busy),
-    .slot_error       (status_error),
-    .core_in_reset    (status_core_reset),
+    .slot_acknowledge (slot_acknowledge),
+    .slot_busy        (slot_busy),
+    .slot_error       (slot_error),
+    .core_in_reset    (core_in_reset),
     .counters         (counters)
   );
 
   // SLOT DATA
   // The config side holds the command and staging words stable while it
   // requests, and cfg_clk rises on clk edges, so they are copied here with
-  // no synchronizer.
+  // no synchronizer. The register loads at every edge until the issue, so
+  // its gate waits on no credit or port of this cycle.
+  assign slot_load = command_request & ~slot_acknowledge & ~slot_busy;
+
   mau_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (slot_turn_next),
+    .enable      (slot_load),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
@@ -219,8 +220,9 @@ module mau (
   // Busy is kept on the core side and cleared only when the memory write is
   // done or a core reset drops the slot. Only a dropped slot marks the
   // error, because the config side can still be about to answer a slot
-  // that completed just before the reset.
-  assign slot_complete = (slot0 & ~slot_entry & ~slot_action) | entry_done | action_done;
+  // that completed just before the reset. The writes of edge 1 are held off
+  // on an edge of the core reset, so such a slot is not complete there.
+  assign slot_complete = (slot0 & ~slot_entry & ~slot_action & core_rst_n) | entry_done | action_done;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -245,25 +247,9 @@ module mau (
   end
 
   // STATUS TO THE CONFIG SIDE
-  // cfg_clk comes from a register, so in simulation it rises a delta after
-  // clk and would sample core registers already updated. The status bits
-  // change only at clk edges where cfg_clk does not rise, which makes both
-  // orders agree. cfg_phase toggles at every edge, so a 1 in config_phase
-  // marks such an edge.
-  always_ff @(posedge clk) begin
-    config_phase <= cfg_phase;
-  end
-
-  assign status_load = config_phase | test_mode;
-
-  always_ff @(posedge clk) begin
-    if (status_load) begin
-      status_acknowledge <= slot_acknowledge;
-      status_busy <= slot_busy;
-      status_error <= slot_error;
-      status_core_reset <= ~core_rst_n;
-    end
-  end
+  // cfg_clk rises on clk edges through a clock gate, so the config side
+  // samples the core's status registers as they stood before the edge.
+  assign core_in_reset = ~core_rst_n;
 
   // INPUT CREDITS
   // in_ready is set one cycle ahead from the credits left after this edge.
@@ -443,8 +429,8 @@ module mau (
     .act_word0         (act_word0),
     .act_word1         (act_word1),
     .act_slice         (2'd0),
-    .hdr_out_data      (out_header[511:0]),
-    .out_ready         (out_ready),
+    .hdr_out_data      (slice_data[511:0]),
+    .out_free          (slice_free[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
     .scan_out          (scan_out[3:0])
@@ -475,8 +461,8 @@ module mau (
     .act_word0         (act_word0),
     .act_word1         (act_word1),
     .act_slice         (2'd1),
-    .hdr_out_data      (out_header[1023:512]),
-    .out_ready         (out_ready),
+    .hdr_out_data      (slice_data[1023:512]),
+    .out_free          (slice_free[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
     .scan_out          (scan_out[7:4])
@@ -507,8 +493,8 @@ module mau (
     .act_word0         (act_word0),
     .act_word1         (act_word1),
     .act_slice         (2'd2),
-    .hdr_out_data      (out_header[1535:1024]),
-    .out_ready         (out_ready),
+    .hdr_out_data      (slice_data[1535:1024]),
+    .out_free          (slice_free[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
     .scan_out          (scan_out[11:8])
@@ -539,16 +525,16 @@ module mau (
     .act_word0         (act_word0),
     .act_word1         (act_word1),
     .act_slice         (2'd3),
-    .hdr_out_data      (out_header[2047:1536]),
-    .out_ready         (out_ready),
+    .hdr_out_data      (slice_data[2047:1536]),
+    .out_free          (slice_free[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
     .scan_out          (scan_out[15:12])
   );
 
-  // OUTPUT VALID AND TENANT
-  // The top's copy of the output buffer sees act_valid with the same two
-  // register delay as the slices, so all five copies hold the same state.
+  // OUTPUT STAGE
+  // The top's tenant FIFO sees act_valid with the same two register delay
+  // as the slices' result FIFOs, so all five hold the same state.
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       act_valid_delay <= 2'b00;
@@ -561,19 +547,19 @@ module mau (
     act_tenant_delay[1] <= act_tenant_delay[0];
   end
 
-  mau_out_buffer #(
-    .WIDTH         (6),
-    .SELECT_COPIES (1)
-  ) u_out_buffer (
+  mau_out_stage u_out_stage (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
     .result_valid  (act_valid_delay[1]),
-    .result_data   (act_tenant_delay[1]),
-    .out_ready     (out_ready),
+    .result_tenant (act_tenant_delay[1]),
+    .slice_data    (slice_data),
+    .slice_free    (slice_free),
+    .credit_return (credit_return),
     .out_valid     (out_valid),
-    .out_data      (out_tenant),
-    .credit_return (credit_return)
+    .out_ready     (out_ready),
+    .out_header    (out_header),
+    .out_tenant    (out_tenant)
   );
 
   // COUNTERS

@@ -50,10 +50,12 @@ module mau_lookup (
   logic [55:0]  slot_context;
 
   // SLOT WRITES AT EDGE 1
-  assign select_write = slot_valid & (slot_target == mau_pkg::TARGET_KEY_SELECT);
-  assign seed_write = slot_valid & (slot_target == mau_pkg::TARGET_SEEDS);
-  assign context_write[0] = slot_valid & (slot_target == mau_pkg::TARGET_CONTEXT0);
-  assign context_write[1] = slot_valid & (slot_target == mau_pkg::TARGET_CONTEXT1);
+  // A slot on an edge of the core reset is dropped without a completion,
+  // so the reset holds off its write, as it does for entries and actions.
+  assign select_write = slot_valid & rst_n & (slot_target == mau_pkg::TARGET_KEY_SELECT);
+  assign seed_write = slot_valid & rst_n & (slot_target == mau_pkg::TARGET_SEEDS);
+  assign context_write[0] = slot_valid & rst_n & (slot_target == mau_pkg::TARGET_CONTEXT0);
+  assign context_write[1] = slot_valid & rst_n & (slot_target == mau_pkg::TARGET_CONTEXT1);
 
   mau_clock_gate u_select_gate (
     .clk         (clk),

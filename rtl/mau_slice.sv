@@ -27,7 +27,7 @@ module mau_slice
   input  logic [ACTION_BITS-1:0]        act_word1,
   input  logic [1:0]                    act_slice,
   output logic [SLICE_BITS-1:0]         hdr_out_data,
-  input  logic                          out_ready,
+  input  logic                          out_free,
   input  logic                          scan_en,
   input  logic [3:0]                    scan_in,
   output logic [3:0]                    scan_out
@@ -118,20 +118,20 @@ module mau_slice
     .result_data  (result_data)
   );
 
-  // OUTPUT BUFFER
+  // OUTPUT FIFO
   mau_out_buffer #(
-    .WIDTH         (SLICE_BITS),
-    .SELECT_COPIES (16)
+    .WIDTH       (SLICE_BITS),
+    .READ_COPIES (16)
   ) u_out_buffer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (scan_en),
-    .result_valid  (result_valid),
-    .result_data   (result_data),
-    .out_ready     (out_ready),
-    .out_valid     (),
-    .out_data      (hdr_out_data),
-    .credit_return ()
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .out_free     (out_free),
+    .empty        (),
+    .pop          (),
+    .head_data    (hdr_out_data)
   );
 
 endmodule
