@@ -58,11 +58,11 @@ set action_inputs [get_ports {act_hit* act_word0* act_word1*}]
 set_input_delay {*}$outside -max 450 $action_inputs
 set_input_delay {*}$outside -min $after_register $action_inputs
 
-# Header out
-set_output_delay {*}$outside -max 460 [get_ports hdr_out_data*]
+# Result FIFO, edge 13
+set_output_delay {*}$outside -max 380 [get_ports hdr_out_data*]
 set_output_delay {*}$outside -min 0 [get_ports hdr_out_data*]
-set_input_delay {*}$outside -max 540 [get_ports out_ready]
-set_input_delay {*}$outside -min $after_port [get_ports out_ready]
+set_input_delay {*}$outside -max 300 [get_ports out_free]
+set_input_delay {*}$outside -min $after_register [get_ports out_free]
 
 # Scan
 set_input_delay {*}$outside -max 300 [get_ports scan_in*]

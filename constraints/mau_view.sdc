@@ -5,10 +5,10 @@ create_clock -name clk -period 709 [get_ports clk]
 # has no budget. Case analysis holds it in every mode.
 set_case_analysis 0 [get_ports test_mode]
 
-# cfg_clk is clk divided by two. It is created behind the divider register on
-# the clock mux output, because the tree builder cannot start a clock on a
-# register output.
-create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_pins u_clock_divider.u_clock_mux.u_and_or/Y]
+# cfg_clk is every other clk pulse, passed by the config clock gate. It is
+# created on the gate's output with the edges of the pulses it passes, so it
+# rises with clk and paths between the two clocks need no exception.
+create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_config_clock.u_gate.u_icg/GCLK]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -114,13 +114,12 @@ input_ns = [0.020, 0.450]
 [[timing.port]]
 name = "hdr_out_data*"
 modes = ["func"]
-output_ns = [0.0, 0.460]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
-name = "out_ready"
+name = "out_free"
 modes = ["func"]
-input_ns = [0.010, 0.540]
-driver = "BUFx6f_ASAP7_75t_L"
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "scan_in*"
