@@ -8,9 +8,6 @@ SCAN_SHIFT_TOP_NETLIST ?= $(BUILD)/mau/$(SCAN_SHIFT_NETLIST)
 SCAN_SHIFT_WORK ?= $(BUILD)/scan_shift
 SCAN_SHIFT_THREADS := 4
 
-# The divider register drives a clock and stays off the chains.
-SCAN_SHIFT_UNSCANNED := u_clock_divider.*
-
 # $(call scan_shift,LEVEL,BENCH,NETLISTS,MACROS)
 scan_shift = \
   work=$(SCAN_SHIFT_WORK)/$(1); \
@@ -20,7 +17,7 @@ scan_shift = \
     --out $$work/cells.v $(3) && \
   python3 tests/scan_shift/chains.py --top $(1) --library $$work/cells.v \
     $$(printf -- '--library %s ' $$models) \
-    --unscanned '$(SCAN_SHIFT_UNSCANNED)' --include $$work/scan_chains.svh $(3) && \
+    --include $$work/scan_chains.svh $(3) && \
   { $(SIMULATOR) sim -nospecify --threads $(SCAN_SHIFT_THREADS) --seed 1 --top $(2) \
       +incdir+$$work tests/scan_shift/scan_shift_check.sv tests/scan_shift/$(2).sv \
       $$work/cells.v $$models $(3) > $$work/sim.log 2>&1; \
