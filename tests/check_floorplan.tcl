@@ -204,7 +204,7 @@ if {$design eq "mau_slice"} {
 
 # PIN SIDES
 if {$design eq "mau_slice"} {
-  set sides {hdr_in_* left hdr_out_* right out_ready top key_* top probe_* top hit_* top act_* top clk top rst_n top}
+  set sides {hdr_in_* left hdr_out_* right out_free top key_* top probe_* top hit_* top act_* top clk top rst_n top}
 } else {
   set sides {in_header* left in_valid left in_tenant* left in_ready left out_header* right out_valid right out_tenant* right out_ready right s_axi_* bottom clk bottom}
 }

@@ -33,7 +33,7 @@ module scan_shift_slice_tb;
     .key_write         (1'b0),
     .key_sel           ('0),
     .key_cand          (),
-    .out_ready         (1'b0),
+    .out_free          (1'b0),
     .probe_valid       (1'b0),
     .probe_write       (1'b0),
     .probe_table       (1'b0),
