@@ -19,7 +19,7 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 
 # SCAN CHAINS
 # Flops are chained in the order of a snake through bands of rows, so each
-# scan wire runs to a neighbour, and the order is cut into equal chains.
+# scan wire runs to a neighbour, and the order is cut into equal segments.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,19 +42,101 @@ foreach entry [lsort -integer -index 0 $keyed] {
   lappend flops [lindex $entry 1]
 }
 set chain_length [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
+set segments {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  lappend segments [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+}
+
+# Top chain k enters chain k mod 4 of slice k/4 straight from its port, as
+# in the RTL, and the top's segment follows that slice chain's scan_out pin
+# to the port. Each chain takes the segment and direction that keep the two
+# long wires short, from the slice pin to the first flop and from the last
+# flop to the port.
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc segment_wires {chain segment} {
+  global chain_starts chain_ends segments
+  set first [center [lindex $segments $segment 0]]
+  set last [center [lindex $segments $segment end]]
+  set start [lindex $chain_starts $chain]
+  set end [lindex $chain_ends $chain]
+  set forward [expr {[distance $start $first] + [distance $last $end]}]
+  set backward [expr {[distance $start $last] + [distance $first $end]}]
+  return [list [expr {min($forward, $backward)}] [expr {$backward < $forward}]]
+}
+
+set chain_segments {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_segments $chain
+}
+if {$design eq "mau"} {
+  set chain_starts {}
+  set chain_ends {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set slice [$block findInst u_slice[expr {$chain / 4}]]
+    lappend chain_starts [center [$slice findITerm scan_out\[[expr {$chain % 4}]\]]]
+    lappend chain_ends [center [$block findBTerm scan_out\[$chain\]]]
+  }
+  # Segment swaps while they shorten the wires
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set first 0} {$first < $scan_chains} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < $scan_chains} {incr second} {
+        set first_segment [lindex $chain_segments $first]
+        set second_segment [lindex $chain_segments $second]
+        set kept [expr {[lindex [segment_wires $first $first_segment] 0] + [lindex [segment_wires $second $second_segment] 0]}]
+        set swapped [expr {[lindex [segment_wires $first $second_segment] 0] + [lindex [segment_wires $second $first_segment] 0]}]
+        if {$swapped < $kept} {
+          lset chain_segments $first $second_segment
+          lset chain_segments $second $first_segment
+          set improved 1
+        }
+      }
+    }
+  }
+}
+
+set long_wires 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $segments [lindex $chain_segments $chain]]
+  if {$design eq "mau"} {
+    lassign [segment_wires $chain [lindex $chain_segments $chain]] wires reversed
+    set long_wires [expr {$long_wires + $wires}]
+    if {$reversed} {
+      set members [lreverse $members]
+    }
+  }
   # A chain must not end on the first stage of a synchronizer.
   if {[llength $members] > 1 && [string match $scan_no_tail [[lindex $members end] getName]]} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+
+  if {$design eq "mau_slice"} {
+    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  } else {
+    # The slice pin leaves the net towards the port, which placement may
+    # already have buffered, for a net of its own.
+    set slice_output [[$block findInst u_slice[expr {$chain / 4}]] findITerm scan_out\[[expr {$chain % 4}]\]]
+    set toward_port [$slice_output getNet]
+    set previous [odb::dbNet_create $block scan_slice_out_$chain]
+    $slice_output disconnect
+    $slice_output connect $previous
+  }
   foreach flop $members {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+
   if {$design eq "mau_slice"} {
     # The chain ends on the buffer that synthesis put on scan_out.
     set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
@@ -67,13 +149,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $driver_input disconnect
     $driver_input connect $previous
   } else {
-    # Top chain k goes on into chain k mod 4 of slice k/4.
-    set slice_input [[$block findInst u_slice[expr {$chain / 4}]] findITerm scan_in\[[expr {$chain % 4}]\]]
-    $slice_input disconnect
-    $slice_input connect $previous
+    # A buffer beside the last flop takes the slice pin's place on the net
+    # towards the port, which keeps that wire off the flop's functional net.
+    set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $toward_port
+    $driver setLocation {*}[[lindex $members end] getLocation]
+    $driver setPlacementStatus PLACED
   }
 }
 puts "scan chains: [llength $flops] flops in $scan_chains chains of up to $chain_length"
+if {$design eq "mau"} {
+  puts [format "scan chains: %.0f um from the slice pins to the first flops and from the last flops to the ports, segments %s" \
+    [expr {double($long_wires) / $dbu}] $chain_segments]
+}
 
 # Ties left without loads by the stitching
 set idle_ties {}
@@ -90,6 +179,9 @@ foreach {inst net} $idle_ties {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
+
+# The port buffers of the chains join the supply nets.
+global_connect
 
 # REPAIR
 estimate_parasitics -placement
