@@ -53,6 +53,24 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# Follows a net through buffers and inverters to every net that it reaches.
+proc nets_through_buffers {net} {
+  set reached [list $net]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst getFirstOutput] getNet]
+        lappend reached $output
+        lappend nets $output
+      }
+    }
+  }
+  return $reached
+}
+
 # Follows a pin's net back through buffers and inverters to its source net.
 proc source_net {iterm} {
   set net [$iterm getNet]
@@ -311,11 +329,25 @@ foreach flop $flops {
 }
 verdict scan_enable [expr {[llength $stray] == 0}] "[llength $stray] SE pins not driven from scan_en [lrange $stray 0 2]"
 
+# Slice chains run from port to port. Top chain k enters chain k mod 4 of
+# slice k/4 from port scan_in[k], and its own flops follow that slice
+# chain's scan_out pin to port scan_out[k]. No chain may end on the first
+# stage of a synchronizer.
 set on_chain 0
 set broken {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set in_port [[$block findBTerm scan_in\[$chain\]] getNet]
+  set out_port [[$block findBTerm scan_out\[$chain\]] getNet]
+  if {$design eq "mau_slice"} {
+    set enters 1
+    set net $in_port
+  } else {
+    set slice [$block findInst u_slice[expr {$chain / 4}]]
+    set enters [expr {[source_net [$slice findITerm scan_in\[[expr {$chain % 4}]\]]] eq $in_port}]
+    set net [[$slice findITerm scan_out\[[expr {$chain % 4}]\]] getNet]
+  }
   set length 0
+  set last ""
   while {1} {
     set next {}
     foreach load [loads_through_buffers $net] {
@@ -327,23 +359,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     incr length
-    set net [[[lindex $next 0] getInst] findITerm QN]
-    set net [$net getNet]
+    set last [[lindex $next 0] getInst]
+    set net [[$last findITerm QN] getNet]
   }
   if {$design eq "mau_slice"} {
-    set tail [[$block findBTerm scan_out\[$chain\]] getNet]
-    set ends [expr {[lsearch [lmap load [loads_through_buffers $net] {$load getNet}] $tail] >= 0 || $net eq $tail}]
-    foreach iterm [$tail getITerms] {
+    set ends [expr {[lsearch [lmap load [loads_through_buffers $net] {$load getNet}] $out_port] >= 0 || $net eq $out_port}]
+    foreach iterm [$out_port getITerms] {
       if {[$iterm isOutputSignal] && [source_net [[$iterm getInst] findITerm A]] eq $net} {
         set ends 1
       }
     }
   } else {
-    set slice_pin [[$block findInst u_slice[expr {$chain / 4}]] findITerm scan_in\[[expr {$chain % 4}]\]]
-    set ends [expr {[lsearch [loads_through_buffers $net] $slice_pin] >= 0}]
+    set ends [expr {[lsearch [nets_through_buffers $net] $out_port] >= 0}]
   }
-  if {!$ends || $length == 0} {
+  if {!$enters} {
+    lappend broken "chain $chain does not enter its slice from scan_in\[$chain\]"
+  } elseif {!$ends || $length == 0} {
     lappend broken "chain $chain after $length flops"
+  } elseif {[string match $scan_no_tail [$last getName]]} {
+    lappend broken "chain $chain ends on [$last getName]"
   }
   incr on_chain $length
 }
