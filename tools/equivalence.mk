@@ -8,16 +8,6 @@ EQUIVALENCE_WORK ?= $(BUILD)
 EQUIVALENCE_THREADS := 8
 EQUIVALENCE_BUDGET := 900
 
-# The top's chains run on into the slices, so the slices' scan inputs are
-# put back on the top's scan ports in the copy, as in the RTL. The slices
-# are black boxes here, and their own check shows that scan_in does
-# nothing while scan_en is low.
-EQUIVALENCE_TOP_COPY := \
-  --connect u_slice0.scan_in=scan_in[3:0] \
-  --connect u_slice1.scan_in=scan_in[7:4] \
-  --connect u_slice2.scan_in=scan_in[11:8] \
-  --connect u_slice3.scan_in=scan_in[15:12]
-
 # $(call equivalence_check,TOP,NETLIST,MACRO_LIBS,BLACKBOXES,COPY_OPTIONS)
 equivalence_check = \
   DESIGN='$(1)' NETLIST='$(2)' WORK='$(EQUIVALENCE_WORK)/$(1)/equivalence' \
@@ -36,4 +26,4 @@ equivalence-slice:
 	@$(call equivalence_check,mau_slice,$(EQUIVALENCE_SLICE_NETLIST),$(SLICE_MACRO_LIBS),,)
 
 equivalence-top:
-	@$(call equivalence_check,mau,$(EQUIVALENCE_TOP_NETLIST),$(TOP_MACRO_LIBS),mau_slice,$(EQUIVALENCE_TOP_COPY))
+	@$(call equivalence_check,mau,$(EQUIVALENCE_TOP_NETLIST),$(TOP_MACRO_LIBS),mau_slice,)
