@@ -379,13 +379,13 @@ package mau_model_pkg;
   // PIPELINE TIMING
   // Dispatch and fetch are in-order servers: a header that collides holds its
   // server for two cycles. A slot holds each server up to its own write for one
-  // cycle, so a key select, seed or context slot holds neither. The fetch stage also waits for an
-  // output buffer credit, which comes back one now after the header is loaded
-  // into a head register. Dispatch waits for one of the fetch queue's eight
-  // credits, usable again two edges after the item's last fetch cycle. Without
-  // it, the model passes on during a long output stall the headers that the
-  // stage still holds in its dispatch queue, and then misses the stall that
-  // they cause after the output frees.
+  // cycle, so a key select, seed or context slot holds neither. The fetch
+  // stage also waits for an output FIFO credit, which comes back at the edge
+  // at which the header leaves the FIFO for a head register. Dispatch waits
+  // for one of the fetch queue's eight credits, usable again two edges after
+  // the item's last fetch cycle. Without it, the model passes on during a long
+  // output stall the headers that the stage still holds in its dispatch queue,
+  // and then misses the stall that they cause after the output frees.
   class mau_flow;
     mau_item dispatch_queue [$];
     mau_item fetch_queue [$];
@@ -494,29 +494,25 @@ package mau_model_pkg;
         end
       end
 
-      // output buffer
+      // output FIFO and output stage
+      // The load decision is taken from the state before the edge, and the
+      // result of this edge enters the FIFO after it, so a head is loaded at
+      // edge 13 at the earliest.
       arriving = null;
       if (in_flight.size() != 0 && in_flight[0].result_edge == now)
         arriving = in_flight.pop_front();
       transferred = null;
       target = head_valid[select] ? !select : select;
-      load = !head_valid[target];
+      load = !head_valid[target] && fifo.size() != 0;
       if (out_ready && head_valid[select]) begin
         transferred = head[select];
         head_valid[select] = 1'b0;
         select = !select;
       end
       if (load) begin
-        if (fifo.size() != 0) begin
-          head[target] = fifo.pop_front();
-          head_valid[target] = 1'b1;
-          credits++;
-        end else if (arriving != null) begin
-          head[target] = arriving;
-          head_valid[target] = 1'b1;
-          credits++;
-          arriving = null;
-        end
+        head[target] = fifo.pop_front();
+        head_valid[target] = 1'b1;
+        credits++;
       end
       if (arriving != null)
         fifo.push_back(arriving);

@@ -1367,8 +1367,8 @@ module mau_tb;
     $display("FIGURE back_to_back_headers_per_kcycle %0d", int'((longint'(headers) * 1000) / (last - first + 1)));
     if (last - first + 1 != headers)
       fail($sformatf("%0d headers without collision took %0d cycles", headers, last - first + 1));
-    if (latency_max != 13)
-      fail($sformatf("largest latency %0d cycles with out_ready high, expected 13", latency_max));
+    if (latency_max != 14)
+      fail($sformatf("largest latency %0d cycles with out_ready high, expected 14", latency_max));
     check_counters();
   endtask
 
