@@ -355,6 +355,73 @@ package mau_model_pkg;
     endfunction
   endclass
 
+  // COUNTERS
+  // Register map order: headers, collisions, row and action forced misses of
+  // tables 0 and 1. A counter takes an event at the edge after the one at
+  // which the stage decides it, and a read returns the counters as they stood
+  // before its own edge.
+  typedef enum int {
+    COUNT_HEADERS,
+    COUNT_COLLISIONS,
+    COUNT_ROW_MISS0,
+    COUNT_ROW_MISS1,
+    COUNT_ACTION_MISS0,
+    COUNT_ACTION_MISS1
+  } counter_t;
+
+  localparam int COUNTERS = 6;
+
+  class mau_counters;
+    logic [31:0] value [COUNTERS];
+    longint due [$];                 // edge at which each pending event is counted
+    int which [$];
+    bit clear_due;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (value[i])
+        value[i] = '0;
+      due.delete();
+      which.delete();
+      clear_due = 1'b0;
+    endfunction
+
+    function void count(int counter, longint decided);
+      due.push_back(decided + 1);
+      which.push_back(counter);
+    endfunction
+
+    // Takes in the events of the edges before now, ahead of now's reads.
+    function void advance(longint now);
+      if (clear_due)
+        clear();
+      for (int i = due.size() - 1; i >= 0; i--)
+        if (due[i] < now) begin
+          value[which[i]]++;
+          due.delete(i);
+          which.delete(i);
+        end
+    endfunction
+
+    function logic [31:0] read(int counter, longint now);
+      logic [31:0] result = value[counter];
+      foreach (due[i])
+        if (due[i] < now && which[i] == counter)
+          result++;
+      return result;
+    endfunction
+
+    // A core reset clears the counters at its first edge, after that edge's reads.
+    function void reset();
+      due.delete();
+      which.delete();
+      clear_due = 1'b1;
+    endfunction
+  endclass
+
   // PIPELINE ITEMS
   class mau_item;
     int number;
@@ -367,6 +434,8 @@ package mau_model_pkg;
     bit matched_alternate;
     bit probe_collision;
     bit bank_collision;
+    bit [1:0] row_miss;
+    bit [1:0] action_miss;
     longint accepted;
     longint dispatched;
     longint ready;
@@ -400,8 +469,10 @@ package mau_model_pkg;
     int fetch_credits;
     longint fetch_returns [$];      // edges from which each returned fetch credit can be used
     longint last_delay;
+    mau_counters counters;
 
     function new();
+      counters = new();
       flush(0);
     endfunction
 
@@ -439,6 +510,12 @@ package mau_model_pkg;
     function void accept(mau_item item, longint now);
       item.accepted = now;
       dispatch_queue.push_back(item);
+      if (item.is_slot)
+        return;
+      counters.count(COUNT_HEADERS, now);
+      for (int t = 0; t < 2; t++)
+        if (item.row_miss[t])
+          counters.count(COUNT_ROW_MISS0 + t, now + 3);
     endfunction
 
     function int dispatch_headers();
@@ -484,6 +561,8 @@ package mau_model_pkg;
             if (item.command.target() == TARGET_ACTION)
               item.command.written = now;
           end else begin
+            if (item.bank_collision)
+              counters.count(COUNT_COLLISIONS, now);
             credits--;
             item.act_edge = now + 2 + longint'(item.bank_collision);
             item.result_edge = now + 4 + longint'(item.bank_collision);
@@ -535,6 +614,13 @@ package mau_model_pkg;
             last_delay = now;
           dispatch_free = now + 1 + longint'(item.probe_collision);
           item.ready = now + 5 + longint'(item.probe_collision);
+          if (!item.is_slot) begin
+            if (item.probe_collision)
+              counters.count(COUNT_COLLISIONS, now);
+            for (int t = 0; t < 2; t++)
+              if (item.action_miss[t])
+                counters.count(COUNT_ACTION_MISS0 + t, item.ready);
+          end
           // The slice registers an entry at edge 4 and writes its macro at edge 5.
           if (entry_slot)
             item.command.written = now + 2;

@@ -109,6 +109,7 @@ module mau_tb;
   int errors;
   random_source rng;
   random_source header_rng;        // header contents, apart from the threads that program the stage
+  random_source read_rng;          // counter reads in traffic, so that they leave the other draws alone
   mau_reference reference;
   mau_flow flow;
 
@@ -139,6 +140,8 @@ module mau_tb;
   bit data_sent;
   int bready_percent;
   int rready_percent;
+  int counter_read_percent;
+  int traffic_reads;               // counter reads taken with headers in the stage
   int request_number;
 
   // MODEL STATE
@@ -147,10 +150,6 @@ module mau_tb;
   logic [31:0] command_mirror;
   bit last_error;
   bit last_error_known;
-  logic [31:0] headers_count;
-  logic [31:0] collisions_count;
-  logic [31:0] row_miss_count [2];
-  logic [31:0] action_miss_count [2];
   mau_command waiting_commands [$];
   mau_command tracked_commands [$];
   int command_number;
@@ -256,6 +255,12 @@ module mau_tb;
           address_sent = 1'b0;
           data_sent = 1'b0;
         end
+        // counter reads in traffic
+        if (read_current == null && read_queue.size() == 0 && test_mode === 1'b0
+            && (!flow.empty() || offer_header.size() != 0) && read_rng.chance(counter_read_percent)) begin
+          axi_request request;
+          post_read(ADDRESS_HEADERS + 12'(4 * read_rng.below(COUNTERS)), '1, request);
+        end
         if (read_current == null && read_queue.size() != 0)
           read_current = read_queue.pop_front();
         s_axi_awvalid = write_current != null && !address_sent;
@@ -306,12 +311,7 @@ module mau_tb;
       end
       4: return command_mirror;
       8, 9, 10, 11, 12, 13, 14, 15: return staging_mirror[word - 8];
-      16: return headers_count;
-      17: return collisions_count;
-      18: return row_miss_count[0];
-      19: return row_miss_count[1];
-      20: return action_miss_count[0];
-      21: return action_miss_count[1];
+      16, 17, 18, 19, 20, 21: return flow.counters.read(word - 16, cycle);
       default: return '0;
     endcase
   endfunction
@@ -363,6 +363,8 @@ module mau_tb;
   function automatic void read_taken(axi_request request);
     logic [31:0] model_mask;
     request.taken = cycle;
+    if (request.address[11:2] inside {[16:21]} && !flow.empty())
+      traffic_reads++;
     request.read_data = register_value(request.address, model_mask);
     request.mask &= model_mask;
     read_answers.push_back(request);
@@ -664,6 +666,8 @@ module mau_tb;
     item.header = lookup.header;
     item.probe_collision = lookup.probe_collision;
     item.bank_collision = lookup.bank_collision;
+    item.row_miss = lookup.row_miss;
+    item.action_miss = lookup.action_miss;
     if (lookup.unknown)
       fail({"bench fault: header touches memory never written: ", lookup.unknown_reason});
     foreach (tracked_commands[i]) begin
@@ -682,12 +686,6 @@ module mau_tb;
     end
     flow.accept(item, cycle);
     accept_log.push_back(cycle);
-    headers_count++;
-    collisions_count += 32'(lookup.probe_collision) + 32'(lookup.bank_collision);
-    for (int t = 0; t < 2; t++) begin
-      row_miss_count[t] += 32'(lookup.row_miss[t]);
-      action_miss_count[t] += 32'(lookup.action_miss[t]);
-    end
     if (offer_header.size() != 0) begin
       void'(offer_header.pop_front());
       void'(offer_tenant.pop_front());
@@ -735,18 +733,14 @@ module mau_tb;
     end
     prune_commands();
     flow.flush(-1000);
-    headers_count = '0;
-    collisions_count = '0;
-    row_miss_count[0] = '0;
-    row_miss_count[1] = '0;
-    action_miss_count[0] = '0;
-    action_miss_count[1] = '0;
+    flow.counters.reset();
   endfunction
 
   function automatic void header_edge();
     core_phase_t phase = core_phase();
     mau_item transferred;
     bit accepted;
+    flow.counters.advance(cycle);
     if (!core_started) begin
       if (phase == PHASE_ENTERING) begin
         core_started = 1'b1;
@@ -1231,7 +1225,6 @@ module mau_tb;
   endtask
 
   task automatic check_counters();
-    wait_quiet();
     read_register(ADDRESS_HEADERS);
     read_register(ADDRESS_COLLISIONS);
     read_register(ADDRESS_ROW_MISS0);
@@ -2305,6 +2298,7 @@ module mau_tb;
       period_ns = 0.709;
     rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
     header_rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) + 64'h5EED_0000_0000);
+    read_rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) + 64'h0C07_0000_0000);
     reference = new();
     flow = new();
     cycle = 0;
@@ -2335,6 +2329,8 @@ module mau_tb;
     offer_taken = 1'b0;
     bready_percent = 100;
     rready_percent = 100;
+    counter_read_percent = 25;
+    traffic_reads = 0;
     write_current = null;
     read_current = null;
     address_sent = 1'b0;
@@ -2349,12 +2345,6 @@ module mau_tb;
     command_mirror = '0;
     last_error = 1'b0;
     last_error_known = 1'b0;
-    headers_count = '0;
-    collisions_count = '0;
-    foreach (row_miss_count[t]) begin
-      row_miss_count[t] = '0;
-      action_miss_count[t] = '0;
-    end
     core_low = 0;
     core_high = 0;
     core_resetting = 1'b0;
@@ -2413,6 +2403,10 @@ module mau_tb;
       "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
+    wait_quiet();
+    $display("counter reads taken with headers in the stage: %0d", traffic_reads);
+    if (traffic_reads == 0)
+      fail("no counter read was taken with headers in the stage");
 
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0) begin
