@@ -109,7 +109,6 @@ package mau_model_pkg;
     COMMAND_PLACED,                  // slot holds its place in the pipeline
     COMMAND_DONE,                    // memory written
     COMMAND_DROPPED,                 // never written
-    COMMAND_UNSURE,                  // a core reset met the write; the response decides
     COMMAND_REJECTED                 // answered SLVERR at once
   } command_state_t;
 
@@ -124,7 +123,6 @@ package mau_model_pkg;
     bit answered;
     bit lost;                        // a config reset took its response
     bit met_core_reset;
-    bit refused;                     // answered SLVERR while its write was unsure
     action_t saved;                  // the other contents, to undo a dropped slot
     bit saved_known;
 
@@ -429,9 +427,6 @@ package mau_model_pkg;
     mau_command command;
     header_t header;
     logic [5:0] tenant;
-    bit has_alternate;
-    header_t alternate;
-    bit matched_alternate;
     bit probe_collision;
     bit bank_collision;
     bit [1:0] row_miss;

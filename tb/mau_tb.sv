@@ -14,7 +14,6 @@ module mau_tb;
   localparam int QUIET_CYCLES = 24;
   localparam int DELAY_SHADOW = 16;       // cycles a stall may keep in_ready low after it ends
   localparam int SLOT_SWEEP_SPAN = 6;     // edges swept on each side of a core reset's first edge
-  localparam int SLOT_SWEEP_NEAR = 3;     // edges on each side that every slot kind must reach
 
   // REGISTER ADDRESSES
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -294,7 +293,7 @@ module mau_tb;
       mau_command command = tracked_commands[i];
       if (command.state == COMMAND_PLACED)
         return 1'b1;
-      if ((command.state == COMMAND_WAITING || command.state == COMMAND_UNSURE) && !command.lost && !command.answered)
+      if (command.state == COMMAND_WAITING && !command.lost && !command.answered)
         return 1'b1;
     end
     return 1'b0;
@@ -400,14 +399,6 @@ module mau_tb;
         end
         COMMAND_PLACED: begin
           fail($sformatf("COMMAND %h answered before its memory write at edge %0d", command.value, command.written));
-        end
-        COMMAND_UNSURE: begin
-          expected = response;
-          if (response === SLVERR) begin
-            command.refused = 1'b1;
-          end else if (response === OKAY) begin
-            command.state = COMMAND_DONE;
-          end
         end
         default: ;
       endcase
@@ -628,39 +619,14 @@ module mau_tb;
       return;
     if (out_tenant !== item.tenant)
       fail($sformatf("header %0d: out_tenant %h, expected %h", item.number, out_tenant, item.tenant));
-    if (out_header !== item.header) begin
-      if (item.has_alternate && out_header === item.alternate)
-        item.matched_alternate = 1'b1;
-      else
-        fail($sformatf("header %0d accepted at %0d:%s", item.number, item.accepted,
-                       describe_difference(out_header, item.header)));
-    end
-  endfunction
-
-  function automatic void settle_unsure(mau_item item);
-    if (!item.has_alternate)
-      return;
-    for (int i = tracked_commands.size() - 1; i >= 0; i--) begin
-      mau_command command = tracked_commands[i];
-      if (command.state == COMMAND_UNSURE && (command.lost || command.refused)) begin
-        if (item.matched_alternate) begin
-          reference.swap(command);
-          command.state = COMMAND_DROPPED;
-        end else begin
-          command.state = COMMAND_DONE;
-          if (command.refused)
-            fail($sformatf("COMMAND %h answered SLVERR, but header %0d shows its write at edge %0d reached memory",
-                           command.value, item.number, command.written));
-        end
-      end
-    end
-    prune_commands();
+    if (out_header !== item.header)
+      fail($sformatf("header %0d accepted at %0d:%s", item.number, item.accepted,
+                     describe_difference(out_header, item.header)));
   endfunction
 
   function automatic void accept_header();
     mau_item item = new();
     mau_lookup lookup = reference.lookup(in_header, in_tenant);
-    mau_lookup other;
     item.number = item_number++;
     item.tenant = in_tenant;
     item.header = lookup.header;
@@ -670,20 +636,6 @@ module mau_tb;
     item.action_miss = lookup.action_miss;
     if (lookup.unknown)
       fail({"bench fault: header touches memory never written: ", lookup.unknown_reason});
-    foreach (tracked_commands[i]) begin
-      mau_command command = tracked_commands[i];
-      if (command.state == COMMAND_UNSURE && (command.lost || command.refused)) begin
-        reference.swap(command);
-        other = reference.lookup(in_header, in_tenant);
-        reference.swap(command);
-        if (other.header !== lookup.header) begin
-          item.has_alternate = 1'b1;
-          item.alternate = other.header;
-        end
-        if (other.probe_collision != lookup.probe_collision || other.bank_collision != lookup.bank_collision)
-          fail("bench fault: an unsettled command changes a collision");
-      end
-    end
     flow.accept(item, cycle);
     accept_log.push_back(cycle);
     if (offer_header.size() != 0) begin
@@ -714,15 +666,15 @@ module mau_tb;
       $display("TRACE %0d slot %0d placed for COMMAND %h taken at %0d", cycle, item.number, command.value, command.taken);
   endfunction
 
+  // A slot whose memory write falls on the first edge of the core reset or
+  // later writes nothing and is answered SLVERR, whatever its kind.
   function automatic void core_reset_hits();
     core_entered = cycle;
     foreach (tracked_commands[i]) begin
       mau_command command = tracked_commands[i];
       if (command.state == COMMAND_PLACED || (command.state == COMMAND_DONE && !command.answered)) begin
-        if (command.written >= 0 && command.written < cycle - 2) begin
+        if (command.written >= 0 && command.written < cycle) begin
           command.state = COMMAND_DONE;
-        end else if (command.written >= 0 && command.written <= cycle + 1) begin
-          command.state = COMMAND_UNSURE;
         end else begin
           reference.swap(command);
           command.state = COMMAND_DROPPED;
@@ -769,7 +721,6 @@ module mau_tb;
         if (latency > quiet_latency_max)
           quiet_latency_max = latency;
       end
-      settle_unsure(transferred);
     end
 
     // input
@@ -1927,6 +1878,23 @@ module mau_tb;
       change = new();
       change.staging = staging_mirror;
       case (kind)
+        TARGET_KEY_SELECT: begin
+          int picked [$];
+          while (picked.size() < 6) begin
+            int container = rng.below(CONTAINERS);
+            if (!(container inside {picked}))
+              picked.push_back(container);
+          end
+          change.value = {13'b0, TARGET_KEY_SELECT, 16'b0};
+          for (int n = 0; n < 2; n++)
+            change.staging[n] = {10'b0, 6'(picked[3*n + 2]), 2'b0, 6'(picked[3*n + 1]), 2'b0, 6'(picked[3*n])};
+        end
+        TARGET_SEEDS: begin
+          change.value = {13'b0, TARGET_SEEDS, 16'b0};
+          change.staging[0] = reference.seed[0];
+          change.staging[1] = reference.seed[1];
+          change.staging[t] = rng.next32();
+        end
         TARGET_ENTRY: begin
           entry_t value = make_entry(plan.hit_keys[pick], tenant, t, 1'b1, rng.below(16));
           change.value = {13'b0, TARGET_ENTRY, 2'b0, 2'(plan.hit_ways[pick]), 1'b0, 11'(plan.hit_rows[pick])};
@@ -1961,97 +1929,127 @@ module mau_tb;
     fail("bench fault: no slot write found that changes a header");
   endtask
 
-  // Sends one slot write and, for a lead of 0 or more, starts a core reset
-  // that many cycles after its COMMAND is posted. The lookup after the
-  // response must agree with it.
-  task automatic reset_slot_trial(logic [2:0] kind, int lead, output longint posted, output axi_request request);
+  function automatic bit key_select_as_planned();
+    for (int t = 0; t < 2; t++)
+      for (int k = 0; k < 3; k++)
+        if (reference.key_select[t][k] !== plan_key_select[t][k])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Sends one slot write and, with a reset, lets rst_n fall lead cycles after
+  // its COMMAND is posted, or before it for a negative lead. The lookup after
+  // the response shows whether the slot wrote.
+  task automatic reset_slot_trial(logic [2:0] kind, bit with_reset, int lead, output longint posted,
+                                  output axi_request request);
     mau_command change;
     header_t header;
     int tenant;
+    longint post_cycle;
+    axi_request sent;
     choose_slot_write(kind, change, header, tenant);
     for (int n = 0; n < 8; n++)
       stage(n, change.staging[n]);
     wait_quiet();
 
     // post on a rising edge of the config clock, so the slot's timing is fixed
-    while (fabric_clk !== 1'b1)
-      @(negedge clk);
-    posted = cycle;
-    post_write(ADDRESS_COMMAND, change.value, 4'hF, request);
-    if (lead >= 0) begin
-      repeat (lead)
+    if (with_reset && lead < 0) begin
+      // The fabric clock toggles at every edge, so its phase -lead cycles ahead is known.
+      while ((fabric_clk ^ 1'(-lead)) !== 1'b1)
         @(negedge clk);
-      pulse_resets(1'b1, 1'b0);
-      wait_core_ready();
+      fork
+        pulse_resets(1'b1, 1'b0);
+        begin
+          repeat (-lead)
+            @(negedge clk);
+          post_cycle = cycle;
+          post_write(ADDRESS_COMMAND, change.value, 4'hF, sent);
+        end
+      join
+    end else begin
+      while (fabric_clk !== 1'b1)
+        @(negedge clk);
+      post_cycle = cycle;
+      post_write(ADDRESS_COMMAND, change.value, 4'hF, sent);
+      if (with_reset) begin
+        repeat (lead)
+          @(negedge clk);
+        pulse_resets(1'b1, 1'b0);
+      end
     end
-    wait_done(request);
+    if (with_reset)
+      wait_core_ready();
+    wait_done(sent);
+    posted = post_cycle;
+    request = sent;
 
     repeat (4)
       @(negedge clk);
     offer(header, tenant);
     wait_quiet();
-    if (request.response === OKAY && request.command.state != COMMAND_DONE
-        || request.response === SLVERR && !(request.command.state inside {COMMAND_DROPPED, COMMAND_REJECTED}))
-      fail($sformatf("COMMAND %h answered %b, but the lookup after it leaves the slot %s", change.value,
-                     request.response, request.command.state.name()));
-    if (kind == TARGET_ENTRY)
-      foreach (tenants[i])
-        for (int t = 0; t < 2; t++) begin
-          table_plan plan = plans[t][tenants[i]];
-          foreach (plan.hit_keys[k])
-            plan.hit_indexes[k] = int'(reference.entry[plan.hit_ways[k]][plan.hit_rows[k]][ENTRY_INDEX_LSB +: 11]);
-        end
-    if (kind != TARGET_ENTRY && kind != TARGET_ACTION) begin
-      table_plan plan = plans[change.value[16]][change.value[5:0]];
-      if (reference.tenant_context[plan.table_number][plan.tenant] !== plan.context_row())
-        program_context(plan);
-    end
+    case (kind)
+      TARGET_ENTRY:
+        foreach (tenants[i])
+          for (int t = 0; t < 2; t++) begin
+            table_plan plan = plans[t][tenants[i]];
+            foreach (plan.hit_keys[k])
+              plan.hit_indexes[k] = int'(reference.entry[plan.hit_ways[k]][plan.hit_rows[k]][ENTRY_INDEX_LSB +: 11]);
+          end
+      TARGET_ACTION: ;
+      TARGET_KEY_SELECT:
+        if (!key_select_as_planned())
+          program_key_select();
+      TARGET_SEEDS:
+        if (reference.seed[0] !== plan_seed[0] || reference.seed[1] !== plan_seed[1])
+          program_seeds();
+      default: begin
+        table_plan plan = plans[change.value[16]][change.value[5:0]];
+        if (reference.tenant_context[plan.table_number][plan.tenant] !== plan.context_row())
+          program_context(plan);
+      end
+    endcase
   endtask
 
   // The slot's memory write falls at each edge from SLOT_SWEEP_SPAN before to
   // SLOT_SWEEP_SPAN after the first edge of a core reset. A write before that
-  // edge must be done and answered OKAY, and one after it dropped and answered
-  // SLVERR. The interface note leaves a write at that edge open, so there
-  // only the lookup must agree with the response.
+  // edge must be done and answered OKAY. A write at that edge or after it must
+  // leave the memory as it was and be answered SLVERR. Where the write would
+  // come after the reset has begun, rst_n falls before the COMMAND is posted.
   task automatic sweep_reset_edge();
-    logic [2:0] kinds [3] = '{TARGET_ENTRY, TARGET_ACTION, TARGET_CONTEXT0};
+    logic [2:0] kinds [5] = '{TARGET_ENTRY, TARGET_ACTION, TARGET_CONTEXT0, TARGET_KEY_SELECT, TARGET_SEEDS};
+    string names [5] = '{"entry", "action", "context", "key select", "seed"};
     axi_request request;
     longint posted;
     int latency;
-    int offset;
     string outcome;
     foreach (kinds[k]) begin
       logic [2:0] kind = kinds[k];
-      string name = kind == TARGET_ENTRY ? "entry" : kind == TARGET_ACTION ? "action" : "context";
 
       // write edge without a reset
-      reset_slot_trial(kind, -1, posted, request);
+      reset_slot_trial(kind, 1'b0, 0, posted, request);
       latency = int'(request.command.written - posted);
+      if (request.response !== OKAY || request.command.written < 0)
+        fail($sformatf("bench fault: %s slot without a reset answered %b", names[k], request.response));
       outcome = "";
-      for (offset = -SLOT_SWEEP_SPAN; offset <= SLOT_SWEEP_SPAN; offset++) begin
+      for (int offset = -SLOT_SWEEP_SPAN; offset <= SLOT_SWEEP_SPAN; offset++) begin
         int lead = latency - core_reset_edges - offset;
-        if (lead < 0) begin
-          if (offset <= SLOT_SWEEP_NEAR)
-            fail($sformatf("%s slot written %0d edges after its COMMAND is posted, too soon to sweep offset %0d",
-                           name, latency, offset));
-          continue;
-        end
-        reset_slot_trial(kind, lead, posted, request);
+        reset_slot_trial(kind, 1'b1, lead, posted, request);
         if (posted + latency - core_entered != offset)
           fail($sformatf("bench fault: %s slot due at edge %0d, core reset at %0d, wanted offset %0d",
-                         name, posted + latency, core_entered, offset));
-        if (request.command.written >= 0 && request.command.written != posted + latency)
-          fail($sformatf("bench fault: %s slot written at edge %0d, due at %0d", name, request.command.written,
+                         names[k], posted + latency, core_entered, offset));
+        if (request.command != null && request.command.written >= 0 && request.command.written != posted + latency)
+          fail($sformatf("bench fault: %s slot written at edge %0d, due at %0d", names[k], request.command.written,
                          posted + latency));
-        if (offset != 0 && request.response !== (offset < 0 ? OKAY : SLVERR))
-          fail($sformatf("%s slot due %0d edges after the first edge of a core reset answered %b", name, offset,
+        if (request.response !== (offset < 0 ? OKAY : SLVERR))
+          fail($sformatf("%s slot due %0d edges after the first edge of a core reset answered %b", names[k], offset,
                          request.response));
         if (request.response === OKAY)
           outcome = {outcome, $sformatf(" %0d OKAY", offset)};
         else
           outcome = {outcome, $sformatf(" %0d SLVERR", offset)};
       end
-      $display("%s slot, write edge against the first edge of a core reset, and response:%s", name, outcome);
+      $display("%s slot written %0d edges after its COMMAND is posted; offset from the first edge of a core reset, and response:%s",
+               names[k], latency, outcome);
       check_all_flows();
     end
   endtask
