@@ -1235,6 +1235,24 @@ module mau_tb;
     wait_config_ready();
   endtask
 
+  // HASH KNOWN ANSWERS
+  // The expected values come from a byte-table CRC-32/MPEG-2 in Python,
+  // written apart from the model, which gives the standard check value
+  // 0376E6E7 for "123456789". Each key goes in as 12 bytes from bits 95:88
+  // down, with the seed as start value and no final inversion. The first seed
+  // is FFFFFFFF run back through three zero bytes, so that vector is the
+  // standard check itself.
+  function automatic void check_hash();
+    logic [31:0] seeds [5] = '{32'h816474C5, 32'hFFFFFFFF, 32'h00000000, 32'hDEADBEEF, 32'h12345678};
+    key_t keys [5] = '{96'h000000_313233343536373839, 96'h313233343536373839616263, 96'h1, 96'h0,
+                       96'h0123456789ABCDEFFEDCBA98};
+    logic [31:0] answers [5] = '{32'h0376E6E7, 32'h8233D911, 32'h04C11DB7, 32'h02EA2451, 32'h45E1F981};
+    foreach (keys[i])
+      if (crc32(seeds[i], keys[i]) !== answers[i])
+        fail($sformatf("model hash of key %h from seed %h is %h, expected %h", keys[i], seeds[i],
+                       crc32(seeds[i], keys[i]), answers[i]));
+  endfunction
+
   // TESTS
   task automatic test_workload();
     int headers = 6000;
@@ -2381,6 +2399,7 @@ module mau_tb;
       end
     join_none
 
+    check_hash();
     case (test_name)
       "registers": start_resets(1);
       "reset_traffic": start_resets(2);
