@@ -350,6 +350,11 @@ module mau_tb;
   function automatic void write_taken(axi_request request);
     int word = int'(request.address[11:2]);
     request.taken = cycle;
+    if (word != 4)
+      foreach (waiting_commands[i])
+        if (!waiting_commands[i].met_core_reset)
+          fail($sformatf("write to %h taken while COMMAND %h waits for issue", request.address,
+                         waiting_commands[i].value));
     if (word == 4) begin
       command_mirror = merge(command_mirror, request.data, request.strobe);
       take_command(request);
@@ -667,7 +672,8 @@ module mau_tb;
   endfunction
 
   // A slot whose memory write falls on the first edge of the core reset or
-  // later writes nothing and is answered SLVERR, whatever its kind.
+  // later writes nothing and is answered SLVERR, whatever its kind, and a
+  // command still waiting for issue is dropped.
   function automatic void core_reset_hits();
     core_entered = cycle;
     foreach (tracked_commands[i]) begin
@@ -681,8 +687,9 @@ module mau_tb;
         end
       end
       if (command.state == COMMAND_WAITING)
-        command.met_core_reset = 1'b1;
+        command.state = COMMAND_DROPPED;
     end
+    waiting_commands.delete();
     prune_commands();
     flow.flush(-1000);
     flow.counters.reset();
@@ -1407,6 +1414,41 @@ module mau_tb;
     end
   endtask
 
+  // With the output stalled and the stage full, an action slot cannot issue.
+  // A staging write posted right behind its COMMAND must wait until it does,
+  // and the word written is the one staged before the COMMAND.
+  task automatic staging_behind_command();
+    int tenant = tenants[1];
+    table_plan plan = plans[1][tenant];
+    int pick = rng.below(plan.hit_keys.size());
+    logic [31:0] value = rng.next32();
+    action_t word = random_action();
+    axi_request command_request;
+    axi_request late;
+    word[255:192] = make_instruction(16 * rng.below(SLICES) + rng.below(WRITABLE), int'(OP_SET), 0, 1'b1, 0, value);
+    wait_quiet();
+    out_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      offer_random(80);
+    repeat (60)
+      @(negedge clk);
+    program_action(int'(plan.action_base) + plan.hit_indexes[pick], word, 1'b0, command_request);
+    wait_taken(command_request);
+    if (flow.dispatch_headers() < 8)
+      fail($sformatf("bench fault: %0d headers wait for dispatch behind the stalled output, so the slot can issue",
+                     flow.dispatch_headers()));
+    post_write(ADDRESS_STAGE + 12'(4 * 6), ~value, 4'hF, late);
+    staging_posted[6] = ~value;
+    repeat (100)
+      @(negedge clk);
+    out_ready_percent = 100;
+    wait_done(command_request);
+    wait_done(late);
+    wait_quiet();
+    offer(build_header(pick_key(plans[0][tenant], 0), plan.hit_keys[pick]), tenant);
+    wait_quiet();
+  endtask
+
   task automatic plan_collider(int tenant, int region);
     table_plan plan;
     for (int t = 0; t < 2; t++) begin
@@ -1510,6 +1552,9 @@ module mau_tb;
     $display("slots right after a colliding header: %0d entry, %0d action", hits_entry, hits_action);
     if (hits_entry == 0 || hits_action == 0)
       fail("no slot fell right after a colliding header to its slice or bank");
+
+    // a staging write right behind a COMMAND that waits for issue
+    staging_behind_command();
     check_counters();
   endtask
 
