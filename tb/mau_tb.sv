@@ -2010,6 +2010,7 @@ module mau_tb;
     int tenant;
     longint post_cycle;
     axi_request sent;
+    int lookup_errors;
     choose_slot_write(kind, change, header, tenant);
     for (int n = 0; n < 8; n++)
       stage(n, change.staging[n]);
@@ -2048,8 +2049,12 @@ module mau_tb;
 
     repeat (4)
       @(negedge clk);
+    lookup_errors = errors;
     offer(header, tenant);
     wait_quiet();
+    if (errors != lookup_errors)
+      fail($sformatf("COMMAND %h answered %b, and the lookup after it finds the memory otherwise", change.value,
+                     request.response));
     case (kind)
       TARGET_ENTRY:
         foreach (tenants[i])
