@@ -19,11 +19,18 @@ see the new.
 
 A timing model follows each header and slot through dispatch, fetch and the
 output buffer. Dispatch and fetch are in-order servers that a colliding
-header holds for two cycles, and the output buffer is the two-head structure
-of the interface note with its eight credits. Dispatch also takes one of the
-fetch queue's eight credits for each header and action slot, and gets it back
-two edges after the item's last fetch cycle. The model is driven by the edges
-at which the stage really took headers and by ``out_ready``.
+header holds for two cycles. The output buffer is the FIFO and output stage
+of the interface note: a result enters the FIFO at edge 12, a head is loaded
+from the FIFO at edge 13 at the earliest, and the FIFO's eight entries are
+the fetch stage's credits, each returned at the edge at which its header
+leaves the FIFO. Dispatch also takes one of the fetch queue's eight credits
+for each header and action slot, and gets it back two edges after the item's
+last fetch cycle. The model is driven by the edges at which the stage really
+took headers and by ``out_ready``.
+
+The model keeps the six counters edge by edge. Each event is counted at the
+edge given under Reading of the interface note, and a core reset clears the
+counters at its first edge.
 
 The header and AXI inputs are set by one process 1 ps after each falling
 ``clk`` edge, so every test thread has made its changes for the cycle by then
@@ -57,9 +64,13 @@ In every cycle after the core reset has acted:
 * Every AXI response: ``bresp`` and ``rresp`` exactly, read data under a mask
   that leaves out only the ``STATUS`` bits in flux, ``bvalid`` and ``rvalid``
   held until taken. A command response must come after the model's memory
-  write, and a ``COMMAND`` write must not be taken while an earlier command
-  is busy.
-* The counters exactly, read when the stage is idle.
+  write, a ``COMMAND`` write must not be taken while an earlier command is
+  busy, and no other write may be taken while a command waits for issue.
+* The counters exactly, read in traffic, through core resets and at idle.
+  While headers are in the stage, a read of a random counter is made at a
+  random config edge whenever the read channel is free. A run fails if no
+  counter is read with headers in the stage.
+* The model's CRC against known answers at the start of every run.
 
 Runs
 ----
@@ -85,7 +96,7 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
    * - ``back_to_back``
      - 2,000 headers chosen by the model to have no collision, mixed hits,
        plain misses, a disabled table and row forced misses. Must take exactly
-       one header a cycle, with latency 13.
+       one header a cycle, with latency 14.
      - Review 1
    * - ``collisions``
      - Both tables in one slice and every action word in bank 0, so most
@@ -102,7 +113,11 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
        traffic, then entry and action slots swept so that one lands right
        after a header whose probes collide in the slot's slice and whose
        fetches collide in the slot's bank. The run fails if neither case is
-       reached. Every flow is looked up afterwards.
+       reached. Every flow is looked up afterwards. Last, an action slot
+       waits for issue behind a stalled output and a full dispatch queue,
+       with a staging write posted right behind its ``COMMAND``. The write
+       must wait for the issue, and a lookup shows the word as staged before
+       the ``COMMAND``.
      - Review 3 (staging), review 4
    * - ``limits``
      - Rows 2046 and 2047 with carries beyond, a whole-space mask with a small
@@ -133,14 +148,14 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
      - Core, config and both resets of 8 cycles started at each of 14 cycles
        after a ``COMMAND`` is taken, covering its transfer to the core side,
        the slot and the response. Each result is read back through a lookup,
-       and every flow after each sweep. Then entry, action and context slots
-       whose memory write falls at each edge from 6 before to 6 after the
-       first edge of a core reset (to 3 after for context slots, which write
-       soonest after the ``COMMAND``). Each slot's new contents change the
-       result of one header, which is looked up after the response. A write
-       before that edge must be answered OKAY and found, a write after it
-       answered SLVERR and not found. At that edge either answer is taken if
-       the lookup agrees.
+       and every flow after each sweep. Then entry, action, context, key
+       select and seed slots whose memory write falls at each edge from 6
+       before to 6 after the first edge of a core reset. Where that edge
+       would come after the reset has begun, ``rst_n`` falls before the
+       ``COMMAND`` is posted. Each slot's new contents change the result of
+       one header, which is looked up after the response. A write before
+       that edge must be answered OKAY and found, and a write at that edge or
+       after it answered SLVERR and not found.
      - Review 3 and 6, resets requirement
    * - ``sweep``
      - Key containers on local containers 14 and 15, so that every writable
@@ -178,8 +193,8 @@ The sign-off list of runs is::
     +test=sweep
     +test=test_mode +verilator+rand+reset+2 +verilator+seed+7
 
-The twelve runs take about 5 s of CPU time together in Verilator, and none
-takes more than 1 s.
+The twelve runs take about 8 s of CPU time together in Verilator, and none
+takes much more than 1 s.
 
 Reading of the interface note
 -----------------------------
@@ -193,11 +208,23 @@ Where the note leaves a choice, the bench takes the following:
   two in ``COLLISIONS``.
 * The staging words go with a command as they stand when its ``COMMAND``
   write is taken.
-* The core enters reset at the fourth edge after ``rst_n`` falls. A slot whose
-  memory write falls within two edges of that may be answered either way, but
-  the response must agree with what a later lookup finds. In the slot sweep
-  of ``reset_sweep``, where the pipeline is idle and the model's write edge is
-  exact, only a write at that edge may go either way.
+* The core enters reset at the fourth edge after ``rst_n`` falls. A slot is
+  written and answered OKAY when its memory write falls before that edge, and
+  dropped and answered SLVERR when it falls on that edge or later. This holds
+  in traffic as well, where the model's write edge is that of its dispatch
+  and fetch servers. A command that still waits for issue at that edge is
+  dropped and answered SLVERR.
+* A read returns the register as it stood before the config edge at which
+  the read is taken, as for a read beside a write. The note does not say at
+  which edge a counter takes its event. The bench takes the edge after the
+  one at which the stage decides the event: a header at its accept edge
+  (edge 0), a row forced miss at remap (edge 3), a probe or bank collision at
+  the edge at which the header's first probe or first fetch goes out, and an
+  action forced miss at the action remap (edge 8, or five edges after the
+  header's last probe when its probes were delayed). A read therefore counts
+  the events decided two or more edges before the one at which it is taken.
+  The first edge of a core reset clears the counters, and a read taken at
+  that edge still returns the old counts.
 * A write to a read-only register is ignored and answered OKAY, as for an
   unmapped address. ``COMMAND`` reads back the last value written, refused
   commands included.
@@ -231,8 +258,6 @@ Not tested
   difference.
 * Reset pulses shorter than 8 cycles, and reset edges other than at the
   falling clk edge.
-* Key select and seed slots against the first edge of a core reset. They
-  write at edge 1 like a context slot, which ``reset_sweep`` covers.
 * Exact ``out_valid`` timing while the queues are backed up, beyond the
   order and earliest-time checks above.
 * The AXI side with more than one write or read outstanding from the master
@@ -241,13 +266,6 @@ Not tested
 Known weaknesses
 ----------------
 
-* ``cfg_clk`` comes from the divider register, so in RTL simulation it rises
-  a delta after ``clk``, and config registers would see core registers
-  already updated at the same edge. The RTL moves the status bits that
-  cross to the config side only at ``clk`` edges where ``cfg_clk`` does not
-  rise, which makes both orders agree, but a counter read can still differ
-  by one ``clk`` cycle between RTL and netlist simulation. The bench reads
-  counters only when the stage is idle.
 * A coverage build changed the cycle at which programming ended, and with it
   the random draws of the workload. The workload therefore gives each table's
   keys every action bank once, and takes its latency figure from a phase at
@@ -353,6 +371,95 @@ Both columns below use the present bench.
    * - The other nine tests, seeds 1 to 30
      - all pass
      - all pass
+
+Output stage, gated config clock and one reset-edge rule
+--------------------------------------------------------
+
+The changed plan moved the output heads into an output stage at the top, so
+that every result enters the output FIFO at edge 12 and the latency is 14.
+It also made ``cfg_clk`` a clock gate on ``clk``, gave every kind of slot
+one rule at the first edge of a core reset, and holds every AXI write while
+a command waits for issue. We changed the bench as follows.
+
+* The model loads a head only from the FIFO, decided from the state before
+  the edge. ``back_to_back`` requires a latency of 14.
+* The counters are read in traffic. With the divider, config registers in
+  RTL simulation sampled the counters a delta after ``clk`` had updated
+  them, so ``check_counters`` waited for the stage to drain before each
+  read. Both clocks now rise in one simulation step, so that wait is gone,
+  and each read is compared with the model's counters at its own edge.
+* A slot of any kind whose write falls on the first edge of a core reset
+  must be answered SLVERR and leave the memory as it was. The bench no
+  longer takes either answer there, and key select, seed and context slots
+  are swept over the same 13 offsets as entry and action slots.
+* The model's CRC is checked against five known answers from a separate
+  byte-table CRC-32/MPEG-2, whose result for "123456789" is the standard
+  check value 0x0376E6E7.
+* No write may be taken while a command waits for issue, and ``slots``
+  holds an action slot back behind a stalled output with a staging write
+  right behind its ``COMMAND``.
+
+Each new check was seen to fail on a copy of the tree with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs that fail
+     - First failing line
+   * - RTL of the previous plan
+     - all 12
+     - ``out_valid high before the model has a result``, and in
+       ``workload`` ``read of 040 gave 00000005, expected 00000004 under
+       mask ffffffff``
+   * - ``HEADERS`` counts a header at its accept edge
+     - 11, all but ``test_mode``
+     - ``read of 040 gave 00000009, expected 00000008 under mask ffffffff``
+   * - Free flop set from ``~(V0 | V1)``
+     - all 12
+     - ``out_valid 0, expected 1 for header 261 accepted at 11263``
+       (``back_to_back``)
+   * - Key select, seed and context writes not held off by the core reset
+     - ``reset_sweep``
+     - ``COMMAND 00030015 answered 10, and the lookup after it finds the
+       memory otherwise``
+   * - CRC reflected (polynomial 0xEDB88320, key bit 0 first) in both the
+       RTL hash and the model
+     - all 12, by the known answers alone
+     - ``model hash of key 000000313233343536373839 from seed 816474c5 is
+       636a65db, expected 0376e6e7``
+   * - Staging writes taken while a command waits for issue
+     - ``slots``, ``sweep``
+     - ``COMMAND 00040243 answered before its memory write at edge -1``,
+       because the staging write's response overtakes the command's. With
+       the held-back slot run first in ``slots``, its lookup fails with
+       ``container 4 seen 8269e56b expected 7d961a94``, the late word.
+   * - No counter reads of the bench's own in traffic
+     - 7 of 12 (the other five read counters in traffic through
+       ``check_counters``)
+     - ``no counter read was taken with headers in the stage``
+
+On the RTL of the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - Sign-off list, top and slice
+     - all 12 pass: 892 headers per kcycle, latency 14, 1,000 headers per
+       kcycle back to back
+   * - Each test, seeds 1 to 100
+     - all pass, except three random start states at which an assertion of
+       the dispatch queue or of a result FIFO fires before the first reset
+   * - Coverage and mutants
+     - 100% of 433 lines and 176 branches; 29 of 30 mutants caught and 19 of
+       20 in control logic
+
+The two surviving mutants hold bit 23 of ``ACTION_MISS1`` at 0 and keep the
+dispatch's launch records out of the core reset, both listed under Not
+tested. Gate-level simulation of the new netlists was not run, so counter
+reads in traffic on the netlists are still open.
 
 Scan shift and reset runs
 -------------------------
