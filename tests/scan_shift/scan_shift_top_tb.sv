@@ -12,8 +12,9 @@ module scan_shift_top_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // Test mode bypasses the divider and the reset synchronizers, so the
-  // config flops shift on clk while cfg_phase stands still.
+  // Test mode holds the config clock gate open and bypasses the reset
+  // synchronizers, so the config flops shift on clk while cfg_phase stands
+  // still.
   mau dut (
     .clk           (clk),
     .rst_n         (1'b1),
