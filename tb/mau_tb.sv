@@ -14,7 +14,6 @@ module mau_tb;
   localparam int QUIET_CYCLES = 24;
   localparam int DELAY_SHADOW = 16;       // cycles a stall may keep in_ready low after it ends
   localparam int SLOT_SWEEP_SPAN = 6;     // edges swept on each side of a core reset's first edge
-  localparam int SLOT_SWEEP_NEAR = 3;     // edges on each side that every slot kind must reach
 
   // REGISTER ADDRESSES
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -109,6 +108,7 @@ module mau_tb;
   int errors;
   random_source rng;
   random_source header_rng;        // header contents, apart from the threads that program the stage
+  random_source read_rng;          // counter reads in traffic, so that they leave the other draws alone
   mau_reference reference;
   mau_flow flow;
 
@@ -139,6 +139,8 @@ module mau_tb;
   bit data_sent;
   int bready_percent;
   int rready_percent;
+  int counter_read_percent;
+  int traffic_reads;               // counter reads taken with headers in the stage
   int request_number;
 
   // MODEL STATE
@@ -147,10 +149,6 @@ module mau_tb;
   logic [31:0] command_mirror;
   bit last_error;
   bit last_error_known;
-  logic [31:0] headers_count;
-  logic [31:0] collisions_count;
-  logic [31:0] row_miss_count [2];
-  logic [31:0] action_miss_count [2];
   mau_command waiting_commands [$];
   mau_command tracked_commands [$];
   int command_number;
@@ -256,6 +254,12 @@ module mau_tb;
           address_sent = 1'b0;
           data_sent = 1'b0;
         end
+        // counter reads in traffic
+        if (read_current == null && read_queue.size() == 0 && test_mode === 1'b0
+            && (!flow.empty() || offer_header.size() != 0) && read_rng.chance(counter_read_percent)) begin
+          axi_request request;
+          post_read(ADDRESS_HEADERS + 12'(4 * read_rng.below(COUNTERS)), '1, request);
+        end
         if (read_current == null && read_queue.size() != 0)
           read_current = read_queue.pop_front();
         s_axi_awvalid = write_current != null && !address_sent;
@@ -289,7 +293,7 @@ module mau_tb;
       mau_command command = tracked_commands[i];
       if (command.state == COMMAND_PLACED)
         return 1'b1;
-      if ((command.state == COMMAND_WAITING || command.state == COMMAND_UNSURE) && !command.lost && !command.answered)
+      if (command.state == COMMAND_WAITING && !command.lost && !command.answered)
         return 1'b1;
     end
     return 1'b0;
@@ -306,12 +310,7 @@ module mau_tb;
       end
       4: return command_mirror;
       8, 9, 10, 11, 12, 13, 14, 15: return staging_mirror[word - 8];
-      16: return headers_count;
-      17: return collisions_count;
-      18: return row_miss_count[0];
-      19: return row_miss_count[1];
-      20: return action_miss_count[0];
-      21: return action_miss_count[1];
+      16, 17, 18, 19, 20, 21: return flow.counters.read(word - 16, cycle);
       default: return '0;
     endcase
   endfunction
@@ -351,6 +350,11 @@ module mau_tb;
   function automatic void write_taken(axi_request request);
     int word = int'(request.address[11:2]);
     request.taken = cycle;
+    if (word != 4)
+      foreach (waiting_commands[i])
+        if (!waiting_commands[i].met_core_reset)
+          fail($sformatf("write to %h taken while COMMAND %h waits for issue", request.address,
+                         waiting_commands[i].value));
     if (word == 4) begin
       command_mirror = merge(command_mirror, request.data, request.strobe);
       take_command(request);
@@ -363,6 +367,8 @@ module mau_tb;
   function automatic void read_taken(axi_request request);
     logic [31:0] model_mask;
     request.taken = cycle;
+    if (request.address[11:2] inside {[16:21]} && !flow.empty())
+      traffic_reads++;
     request.read_data = register_value(request.address, model_mask);
     request.mask &= model_mask;
     read_answers.push_back(request);
@@ -398,14 +404,6 @@ module mau_tb;
         end
         COMMAND_PLACED: begin
           fail($sformatf("COMMAND %h answered before its memory write at edge %0d", command.value, command.written));
-        end
-        COMMAND_UNSURE: begin
-          expected = response;
-          if (response === SLVERR) begin
-            command.refused = 1'b1;
-          end else if (response === OKAY) begin
-            command.state = COMMAND_DONE;
-          end
         end
         default: ;
       endcase
@@ -626,68 +624,25 @@ module mau_tb;
       return;
     if (out_tenant !== item.tenant)
       fail($sformatf("header %0d: out_tenant %h, expected %h", item.number, out_tenant, item.tenant));
-    if (out_header !== item.header) begin
-      if (item.has_alternate && out_header === item.alternate)
-        item.matched_alternate = 1'b1;
-      else
-        fail($sformatf("header %0d accepted at %0d:%s", item.number, item.accepted,
-                       describe_difference(out_header, item.header)));
-    end
-  endfunction
-
-  function automatic void settle_unsure(mau_item item);
-    if (!item.has_alternate)
-      return;
-    for (int i = tracked_commands.size() - 1; i >= 0; i--) begin
-      mau_command command = tracked_commands[i];
-      if (command.state == COMMAND_UNSURE && (command.lost || command.refused)) begin
-        if (item.matched_alternate) begin
-          reference.swap(command);
-          command.state = COMMAND_DROPPED;
-        end else begin
-          command.state = COMMAND_DONE;
-          if (command.refused)
-            fail($sformatf("COMMAND %h answered SLVERR, but header %0d shows its write at edge %0d reached memory",
-                           command.value, item.number, command.written));
-        end
-      end
-    end
-    prune_commands();
+    if (out_header !== item.header)
+      fail($sformatf("header %0d accepted at %0d:%s", item.number, item.accepted,
+                     describe_difference(out_header, item.header)));
   endfunction
 
   function automatic void accept_header();
     mau_item item = new();
     mau_lookup lookup = reference.lookup(in_header, in_tenant);
-    mau_lookup other;
     item.number = item_number++;
     item.tenant = in_tenant;
     item.header = lookup.header;
     item.probe_collision = lookup.probe_collision;
     item.bank_collision = lookup.bank_collision;
+    item.row_miss = lookup.row_miss;
+    item.action_miss = lookup.action_miss;
     if (lookup.unknown)
       fail({"bench fault: header touches memory never written: ", lookup.unknown_reason});
-    foreach (tracked_commands[i]) begin
-      mau_command command = tracked_commands[i];
-      if (command.state == COMMAND_UNSURE && (command.lost || command.refused)) begin
-        reference.swap(command);
-        other = reference.lookup(in_header, in_tenant);
-        reference.swap(command);
-        if (other.header !== lookup.header) begin
-          item.has_alternate = 1'b1;
-          item.alternate = other.header;
-        end
-        if (other.probe_collision != lookup.probe_collision || other.bank_collision != lookup.bank_collision)
-          fail("bench fault: an unsettled command changes a collision");
-      end
-    end
     flow.accept(item, cycle);
     accept_log.push_back(cycle);
-    headers_count++;
-    collisions_count += 32'(lookup.probe_collision) + 32'(lookup.bank_collision);
-    for (int t = 0; t < 2; t++) begin
-      row_miss_count[t] += 32'(lookup.row_miss[t]);
-      action_miss_count[t] += 32'(lookup.action_miss[t]);
-    end
     if (offer_header.size() != 0) begin
       void'(offer_header.pop_front());
       void'(offer_tenant.pop_front());
@@ -716,37 +671,35 @@ module mau_tb;
       $display("TRACE %0d slot %0d placed for COMMAND %h taken at %0d", cycle, item.number, command.value, command.taken);
   endfunction
 
+  // A slot whose memory write falls on the first edge of the core reset or
+  // later writes nothing and is answered SLVERR, whatever its kind, and a
+  // command still waiting for issue is dropped.
   function automatic void core_reset_hits();
     core_entered = cycle;
     foreach (tracked_commands[i]) begin
       mau_command command = tracked_commands[i];
       if (command.state == COMMAND_PLACED || (command.state == COMMAND_DONE && !command.answered)) begin
-        if (command.written >= 0 && command.written < cycle - 2) begin
+        if (command.written >= 0 && command.written < cycle) begin
           command.state = COMMAND_DONE;
-        end else if (command.written >= 0 && command.written <= cycle + 1) begin
-          command.state = COMMAND_UNSURE;
         end else begin
           reference.swap(command);
           command.state = COMMAND_DROPPED;
         end
       end
       if (command.state == COMMAND_WAITING)
-        command.met_core_reset = 1'b1;
+        command.state = COMMAND_DROPPED;
     end
+    waiting_commands.delete();
     prune_commands();
     flow.flush(-1000);
-    headers_count = '0;
-    collisions_count = '0;
-    row_miss_count[0] = '0;
-    row_miss_count[1] = '0;
-    action_miss_count[0] = '0;
-    action_miss_count[1] = '0;
+    flow.counters.reset();
   endfunction
 
   function automatic void header_edge();
     core_phase_t phase = core_phase();
     mau_item transferred;
     bit accepted;
+    flow.counters.advance(cycle);
     if (!core_started) begin
       if (phase == PHASE_ENTERING) begin
         core_started = 1'b1;
@@ -775,7 +728,6 @@ module mau_tb;
         if (latency > quiet_latency_max)
           quiet_latency_max = latency;
       end
-      settle_unsure(transferred);
     end
 
     // input
@@ -1231,7 +1183,6 @@ module mau_tb;
   endtask
 
   task automatic check_counters();
-    wait_quiet();
     read_register(ADDRESS_HEADERS);
     read_register(ADDRESS_COLLISIONS);
     read_register(ADDRESS_ROW_MISS0);
@@ -1290,6 +1241,24 @@ module mau_tb;
     wait_core_ready();
     wait_config_ready();
   endtask
+
+  // HASH KNOWN ANSWERS
+  // The expected values come from a byte-table CRC-32/MPEG-2 in Python,
+  // written apart from the model, which gives the standard check value
+  // 0376E6E7 for "123456789". Each key goes in as 12 bytes from bits 95:88
+  // down, with the seed as start value and no final inversion. The first seed
+  // is FFFFFFFF run back through three zero bytes, so that vector is the
+  // standard check itself.
+  function automatic void check_hash();
+    logic [31:0] seeds [5] = '{32'h816474C5, 32'hFFFFFFFF, 32'h00000000, 32'hDEADBEEF, 32'h12345678};
+    key_t keys [5] = '{96'h000000_313233343536373839, 96'h313233343536373839616263, 96'h1, 96'h0,
+                       96'h0123456789ABCDEFFEDCBA98};
+    logic [31:0] answers [5] = '{32'h0376E6E7, 32'h8233D911, 32'h04C11DB7, 32'h02EA2451, 32'h45E1F981};
+    foreach (keys[i])
+      if (crc32(seeds[i], keys[i]) !== answers[i])
+        fail($sformatf("model hash of key %h from seed %h is %h, expected %h", keys[i], seeds[i],
+                       crc32(seeds[i], keys[i]), answers[i]));
+  endfunction
 
   // TESTS
   task automatic test_workload();
@@ -1367,8 +1336,8 @@ module mau_tb;
     $display("FIGURE back_to_back_headers_per_kcycle %0d", int'((longint'(headers) * 1000) / (last - first + 1)));
     if (last - first + 1 != headers)
       fail($sformatf("%0d headers without collision took %0d cycles", headers, last - first + 1));
-    if (latency_max != 13)
-      fail($sformatf("largest latency %0d cycles with out_ready high, expected 13", latency_max));
+    if (latency_max != 14)
+      fail($sformatf("largest latency %0d cycles with out_ready high, expected 14", latency_max));
     check_counters();
   endtask
 
@@ -1443,6 +1412,46 @@ module mau_tb;
       if (request.command.placed == accepted + 1)
         hits++;
     end
+  endtask
+
+  // With the output stalled and the stage full, an action slot cannot issue.
+  // A staging write posted right behind its COMMAND must wait until it does,
+  // and the word written is the one staged before the COMMAND. Once the slot
+  // has issued, the write is taken, well before the slot reaches the banks
+  // behind the 16 headers ahead of it.
+  task automatic staging_behind_command();
+    int tenant = tenants[1];
+    table_plan plan = plans[1][tenant];
+    int pick = rng.below(plan.hit_keys.size());
+    logic [31:0] value = rng.next32();
+    action_t word = random_action();
+    axi_request command_request;
+    axi_request late;
+    word[255:192] = make_instruction(16 * rng.below(SLICES) + rng.below(WRITABLE), int'(OP_SET), 0, 1'b1, 0, value);
+    wait_quiet();
+    out_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      offer_random(80);
+    repeat (60)
+      @(negedge clk);
+    program_action(int'(plan.action_base) + plan.hit_indexes[pick], word, 1'b0, command_request);
+    wait_taken(command_request);
+    if (flow.dispatch_headers() < 8)
+      fail($sformatf("bench fault: %0d headers wait for dispatch behind the stalled output, so the slot can issue",
+                     flow.dispatch_headers()));
+    post_write(ADDRESS_STAGE + 12'(4 * 6), ~value, 4'hF, late);
+    staging_posted[6] = ~value;
+    repeat (100)
+      @(negedge clk);
+    out_ready_percent = 100;
+    wait_done(command_request);
+    wait_done(late);
+    if (late.taken > command_request.command.written)
+      fail($sformatf("staging write taken at edge %0d, after the slot's memory write at edge %0d", late.taken,
+                     command_request.command.written));
+    wait_quiet();
+    offer(build_header(pick_key(plans[0][tenant], 0), plan.hit_keys[pick]), tenant);
+    wait_quiet();
   endtask
 
   task automatic plan_collider(int tenant, int region);
@@ -1548,6 +1557,9 @@ module mau_tb;
     $display("slots right after a colliding header: %0d entry, %0d action", hits_entry, hits_action);
     if (hits_entry == 0 || hits_action == 0)
       fail("no slot fell right after a colliding header to its slice or bank");
+
+    // a staging write right behind a COMMAND that waits for issue
+    staging_behind_command();
     check_counters();
   endtask
 
@@ -1934,6 +1946,23 @@ module mau_tb;
       change = new();
       change.staging = staging_mirror;
       case (kind)
+        TARGET_KEY_SELECT: begin
+          int picked [$];
+          while (picked.size() < 6) begin
+            int container = rng.below(CONTAINERS);
+            if (!(container inside {picked}))
+              picked.push_back(container);
+          end
+          change.value = {13'b0, TARGET_KEY_SELECT, 16'b0};
+          for (int n = 0; n < 2; n++)
+            change.staging[n] = {10'b0, 6'(picked[3*n + 2]), 2'b0, 6'(picked[3*n + 1]), 2'b0, 6'(picked[3*n])};
+        end
+        TARGET_SEEDS: begin
+          change.value = {13'b0, TARGET_SEEDS, 16'b0};
+          change.staging[0] = reference.seed[0];
+          change.staging[1] = reference.seed[1];
+          change.staging[t] = rng.next32();
+        end
         TARGET_ENTRY: begin
           entry_t value = make_entry(plan.hit_keys[pick], tenant, t, 1'b1, rng.below(16));
           change.value = {13'b0, TARGET_ENTRY, 2'b0, 2'(plan.hit_ways[pick]), 1'b0, 11'(plan.hit_rows[pick])};
@@ -1968,97 +1997,132 @@ module mau_tb;
     fail("bench fault: no slot write found that changes a header");
   endtask
 
-  // Sends one slot write and, for a lead of 0 or more, starts a core reset
-  // that many cycles after its COMMAND is posted. The lookup after the
-  // response must agree with it.
-  task automatic reset_slot_trial(logic [2:0] kind, int lead, output longint posted, output axi_request request);
+  function automatic bit key_select_as_planned();
+    for (int t = 0; t < 2; t++)
+      for (int k = 0; k < 3; k++)
+        if (reference.key_select[t][k] !== plan_key_select[t][k])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Sends one slot write and, with a reset, lets rst_n fall lead cycles after
+  // its COMMAND is posted, or before it for a negative lead. The lookup after
+  // the response shows whether the slot wrote.
+  task automatic reset_slot_trial(logic [2:0] kind, bit with_reset, int lead, output longint posted,
+                                  output axi_request request);
     mau_command change;
     header_t header;
     int tenant;
+    longint post_cycle;
+    axi_request sent;
+    int lookup_errors;
     choose_slot_write(kind, change, header, tenant);
     for (int n = 0; n < 8; n++)
       stage(n, change.staging[n]);
     wait_quiet();
 
     // post on a rising edge of the config clock, so the slot's timing is fixed
-    while (fabric_clk !== 1'b1)
-      @(negedge clk);
-    posted = cycle;
-    post_write(ADDRESS_COMMAND, change.value, 4'hF, request);
-    if (lead >= 0) begin
-      repeat (lead)
+    if (with_reset && lead < 0) begin
+      // The fabric clock toggles at every edge, so its phase -lead cycles ahead is known.
+      while ((fabric_clk ^ 1'(-lead)) !== 1'b1)
         @(negedge clk);
-      pulse_resets(1'b1, 1'b0);
-      wait_core_ready();
+      fork
+        pulse_resets(1'b1, 1'b0);
+        begin
+          repeat (-lead)
+            @(negedge clk);
+          post_cycle = cycle;
+          post_write(ADDRESS_COMMAND, change.value, 4'hF, sent);
+        end
+      join
+    end else begin
+      while (fabric_clk !== 1'b1)
+        @(negedge clk);
+      post_cycle = cycle;
+      post_write(ADDRESS_COMMAND, change.value, 4'hF, sent);
+      if (with_reset) begin
+        repeat (lead)
+          @(negedge clk);
+        pulse_resets(1'b1, 1'b0);
+      end
     end
-    wait_done(request);
+    if (with_reset)
+      wait_core_ready();
+    wait_done(sent);
+    posted = post_cycle;
+    request = sent;
 
     repeat (4)
       @(negedge clk);
+    lookup_errors = errors;
     offer(header, tenant);
     wait_quiet();
-    if (request.response === OKAY && request.command.state != COMMAND_DONE
-        || request.response === SLVERR && !(request.command.state inside {COMMAND_DROPPED, COMMAND_REJECTED}))
-      fail($sformatf("COMMAND %h answered %b, but the lookup after it leaves the slot %s", change.value,
-                     request.response, request.command.state.name()));
-    if (kind == TARGET_ENTRY)
-      foreach (tenants[i])
-        for (int t = 0; t < 2; t++) begin
-          table_plan plan = plans[t][tenants[i]];
-          foreach (plan.hit_keys[k])
-            plan.hit_indexes[k] = int'(reference.entry[plan.hit_ways[k]][plan.hit_rows[k]][ENTRY_INDEX_LSB +: 11]);
-        end
-    if (kind != TARGET_ENTRY && kind != TARGET_ACTION) begin
-      table_plan plan = plans[change.value[16]][change.value[5:0]];
-      if (reference.tenant_context[plan.table_number][plan.tenant] !== plan.context_row())
-        program_context(plan);
-    end
+    if (errors != lookup_errors)
+      fail($sformatf("COMMAND %h answered %b, and the lookup after it finds the memory otherwise", change.value,
+                     request.response));
+    case (kind)
+      TARGET_ENTRY:
+        foreach (tenants[i])
+          for (int t = 0; t < 2; t++) begin
+            table_plan plan = plans[t][tenants[i]];
+            foreach (plan.hit_keys[k])
+              plan.hit_indexes[k] = int'(reference.entry[plan.hit_ways[k]][plan.hit_rows[k]][ENTRY_INDEX_LSB +: 11]);
+          end
+      TARGET_ACTION: ;
+      TARGET_KEY_SELECT:
+        if (!key_select_as_planned())
+          program_key_select();
+      TARGET_SEEDS:
+        if (reference.seed[0] !== plan_seed[0] || reference.seed[1] !== plan_seed[1])
+          program_seeds();
+      default: begin
+        table_plan plan = plans[change.value[16]][change.value[5:0]];
+        if (reference.tenant_context[plan.table_number][plan.tenant] !== plan.context_row())
+          program_context(plan);
+      end
+    endcase
   endtask
 
   // The slot's memory write falls at each edge from SLOT_SWEEP_SPAN before to
   // SLOT_SWEEP_SPAN after the first edge of a core reset. A write before that
-  // edge must be done and answered OKAY, and one after it dropped and answered
-  // SLVERR. The interface note leaves a write at that edge open, so there
-  // only the lookup must agree with the response.
+  // edge must be done and answered OKAY. A write at that edge or after it must
+  // leave the memory as it was and be answered SLVERR. Where the write would
+  // come after the reset has begun, rst_n falls before the COMMAND is posted.
   task automatic sweep_reset_edge();
-    logic [2:0] kinds [3] = '{TARGET_ENTRY, TARGET_ACTION, TARGET_CONTEXT0};
+    logic [2:0] kinds [5] = '{TARGET_ENTRY, TARGET_ACTION, TARGET_CONTEXT0, TARGET_KEY_SELECT, TARGET_SEEDS};
+    string names [5] = '{"entry", "action", "context", "key select", "seed"};
     axi_request request;
     longint posted;
     int latency;
-    int offset;
     string outcome;
     foreach (kinds[k]) begin
       logic [2:0] kind = kinds[k];
-      string name = kind == TARGET_ENTRY ? "entry" : kind == TARGET_ACTION ? "action" : "context";
 
       // write edge without a reset
-      reset_slot_trial(kind, -1, posted, request);
+      reset_slot_trial(kind, 1'b0, 0, posted, request);
       latency = int'(request.command.written - posted);
+      if (request.response !== OKAY || request.command.written < 0)
+        fail($sformatf("bench fault: %s slot without a reset answered %b", names[k], request.response));
       outcome = "";
-      for (offset = -SLOT_SWEEP_SPAN; offset <= SLOT_SWEEP_SPAN; offset++) begin
+      for (int offset = -SLOT_SWEEP_SPAN; offset <= SLOT_SWEEP_SPAN; offset++) begin
         int lead = latency - core_reset_edges - offset;
-        if (lead < 0) begin
-          if (offset <= SLOT_SWEEP_NEAR)
-            fail($sformatf("%s slot written %0d edges after its COMMAND is posted, too soon to sweep offset %0d",
-                           name, latency, offset));
-          continue;
-        end
-        reset_slot_trial(kind, lead, posted, request);
+        reset_slot_trial(kind, 1'b1, lead, posted, request);
         if (posted + latency - core_entered != offset)
           fail($sformatf("bench fault: %s slot due at edge %0d, core reset at %0d, wanted offset %0d",
-                         name, posted + latency, core_entered, offset));
-        if (request.command.written >= 0 && request.command.written != posted + latency)
-          fail($sformatf("bench fault: %s slot written at edge %0d, due at %0d", name, request.command.written,
+                         names[k], posted + latency, core_entered, offset));
+        if (request.command != null && request.command.written >= 0 && request.command.written != posted + latency)
+          fail($sformatf("bench fault: %s slot written at edge %0d, due at %0d", names[k], request.command.written,
                          posted + latency));
-        if (offset != 0 && request.response !== (offset < 0 ? OKAY : SLVERR))
-          fail($sformatf("%s slot due %0d edges after the first edge of a core reset answered %b", name, offset,
+        if (request.response !== (offset < 0 ? OKAY : SLVERR))
+          fail($sformatf("%s slot due %0d edges after the first edge of a core reset answered %b", names[k], offset,
                          request.response));
         if (request.response === OKAY)
           outcome = {outcome, $sformatf(" %0d OKAY", offset)};
         else
           outcome = {outcome, $sformatf(" %0d SLVERR", offset)};
       end
-      $display("%s slot, write edge against the first edge of a core reset, and response:%s", name, outcome);
+      $display("%s slot written %0d edges after its COMMAND is posted; offset from the first edge of a core reset, and response:%s",
+               names[k], latency, outcome);
       check_all_flows();
     end
   endtask
@@ -2305,6 +2369,7 @@ module mau_tb;
       period_ns = 0.709;
     rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
     header_rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) + 64'h5EED_0000_0000);
+    read_rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) + 64'h0C07_0000_0000);
     reference = new();
     flow = new();
     cycle = 0;
@@ -2335,6 +2400,8 @@ module mau_tb;
     offer_taken = 1'b0;
     bready_percent = 100;
     rready_percent = 100;
+    counter_read_percent = 25;
+    traffic_reads = 0;
     write_current = null;
     read_current = null;
     address_sent = 1'b0;
@@ -2349,12 +2416,6 @@ module mau_tb;
     command_mirror = '0;
     last_error = 1'b0;
     last_error_known = 1'b0;
-    headers_count = '0;
-    collisions_count = '0;
-    foreach (row_miss_count[t]) begin
-      row_miss_count[t] = '0;
-      action_miss_count[t] = '0;
-    end
     core_low = 0;
     core_high = 0;
     core_resetting = 1'b0;
@@ -2393,6 +2454,7 @@ module mau_tb;
       end
     join_none
 
+    check_hash();
     case (test_name)
       "registers": start_resets(1);
       "reset_traffic": start_resets(2);
@@ -2413,6 +2475,10 @@ module mau_tb;
       "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
+    wait_quiet();
+    $display("counter reads taken with headers in the stage: %0d", traffic_reads);
+    if (traffic_reads == 0)
+      fail("no counter read was taken with headers in the stage");
 
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0) begin
