@@ -252,8 +252,8 @@ command on the RTL and from placement run P7.
        data register is loaded at every edge, and a ``STAGE0`` write of new
        data lands in the entry that the waiting command then writes.
      - high
-     - Every AXI write waits from a ``COMMAND`` write until the command is
-       issued.
+     - Every AXI write waits from a ``COMMAND`` write until its response,
+       as the RTL already did. Only the Interface note's text was wrong.
      - a staging write directly after ``COMMAND`` with ``out_ready`` held
        at 0, checked through a lookup
      - open

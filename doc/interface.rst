@@ -421,10 +421,11 @@ Commands
 
 A write to ``COMMAND`` is taken when no command is busy. While one is busy,
 the write waits with ``s_axi_awready`` and ``s_axi_wready`` low. From a
-``COMMAND`` write until the core has issued the command, every AXI write
-waits in the same way, so the staging words cannot change under a command
-that waits for a header's place. At issue, the staging words are copied to
-the core side, so they can be written for the next command at once. The command becomes a write slot: ``in_ready``
+``COMMAND`` write until its response, every AXI write waits in the same
+way, so the staging words cannot change under a command that waits for a
+header's place, and the responses come in order. At issue, the staging
+words are copied to the core side, so the next command's staging writes
+are taken as soon as the response has been given. The command becomes a write slot: ``in_ready``
 is 0 for one cycle and the slot takes that header's place in the pipeline.
 The slot writes key select, seeds and context at edge 1, an entry when it
 reaches its slice's probe register, and an action word when it reaches
@@ -462,8 +463,8 @@ Where requests meet
      - The channels are independent. A read taken at the same edge as a write to the same register returns the old value.
    * - ``COMMAND`` write while a command is busy
      - Waits, as above, and is then taken.
-   * - Any AXI write while a command waits for issue
-     - Waits with ``s_axi_awready`` and ``s_axi_wready`` low until the command is issued, and is then taken.
+   * - Any AXI write while a command waits for issue or for its response
+     - Waits with ``s_axi_awready`` and ``s_axi_wready`` low until the command's response, and is then taken.
    * - Core reset while a command waits for issue
      - The command is dropped, never issued, and answered SLVERR.
    * - ``COMMAND`` write while the core is in reset

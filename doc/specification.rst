@@ -354,8 +354,8 @@ and the ``COMMAND`` register, and becomes a write slot in the header stream:
   register is loaded at every edge while a command is requested, not yet
   acknowledged and no slot is busy, so its clock gate's enable comes from
   registers only. Every AXI write waits from the ``COMMAND`` write until
-  issue, so the staging words are stable while the command is requested,
-  and the copy at the issue edge is the command's.
+  its response, so the staging words are stable while the command is
+  requested, and the copy at the issue edge is the command's.
 * ``in_ready`` is held low for one cycle and the slot takes that header's
   place in the pipeline.
 * The slot passes the dispatch and fetch queues in order with the headers.

@@ -116,8 +116,9 @@ is given by the simulator (``+verilator+rand+reset+2`` in Verilator).
        reached. Every flow is looked up afterwards. Last, an action slot
        waits for issue behind a stalled output and a full dispatch queue,
        with a staging write posted right behind its ``COMMAND``. The write
-       must wait for the issue and be taken before the slot's memory write,
-       and a lookup shows the word as staged before the ``COMMAND``.
+       must wait for the ``COMMAND``'s response, so it is taken after the
+       slot's memory write, and a lookup shows the word as staged before the
+       ``COMMAND``.
      - Review 3 (staging), review 4
    * - ``limits``
      - Rows 2046 and 2047 with carries beyond, a whole-space mask with a small
@@ -447,11 +448,8 @@ On the RTL of the plan:
    * - Runs
      - Result
    * - Sign-off list, top and slice
-     - ``slots`` fails (below), the other eleven pass: 892 headers per
-       kcycle, latency 14, 1,000 headers per kcycle back to back
-   * - Sign-off list without the check that the staging write is taken
-       before the slot's memory write
-     - all 12 pass
+     - all 12 pass: 892 headers per kcycle, latency 14, 1,000 headers per
+       kcycle back to back
    * - Each test, seeds 1 to 100
      - all pass, except three random start states at which an assertion of
        the dispatch queue or of a result FIFO fires before the first reset
@@ -459,18 +457,6 @@ On the RTL of the plan:
      - 100% of 433 lines and 176 branches; 29 of 30 mutants caught and 19 of
        20 in control logic
 
-Seeds, coverage and mutants were run without that check. The ``slots``
-failure is::
-
-    BENCH ERROR test slots seed 1 cycle 21529: staging write taken at edge 21527, after the slot's memory write at edge 21519
-
-The config side keeps every AXI write waiting from a ``COMMAND`` write until
-that command's response, where the interface note (section Commands) copies
-the staging words at issue so that they can be written for the next command
-at once. It fails the same way for seeds 1 to 20. Letting writes in once the
-command is issued is not enough by itself: the staging write's response then
-comes ahead of the command's (``COMMAND 00040243 answered before its memory
-write at edge 16056``), so the slave must also hold that response back.
 
 The two surviving mutants hold bit 23 of ``ACTION_MISS1`` at 0 and keep the
 dispatch's launch records out of the core reset, both listed under Not

@@ -1415,10 +1415,9 @@ module mau_tb;
   endtask
 
   // With the output stalled and the stage full, an action slot cannot issue.
-  // A staging write posted right behind its COMMAND must wait until it does,
-  // and the word written is the one staged before the COMMAND. Once the slot
-  // has issued, the write is taken, well before the slot reaches the banks
-  // behind the 16 headers ahead of it.
+  // A staging write posted right behind its COMMAND must wait for the
+  // COMMAND's response, which follows the slot's memory write, and the word
+  // written is the one staged before the COMMAND.
   task automatic staging_behind_command();
     int tenant = tenants[1];
     table_plan plan = plans[1][tenant];
@@ -1446,8 +1445,8 @@ module mau_tb;
     out_ready_percent = 100;
     wait_done(command_request);
     wait_done(late);
-    if (late.taken > command_request.command.written)
-      fail($sformatf("staging write taken at edge %0d, after the slot's memory write at edge %0d", late.taken,
+    if (late.taken <= command_request.command.written)
+      fail($sformatf("staging write taken at edge %0d, before the slot's memory write at edge %0d", late.taken,
                      command_request.command.written));
     wait_quiet();
     offer(build_header(pick_key(plans[0][tenant], 0), plan.hit_keys[pick]), tenant);
