@@ -4,21 +4,15 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CASE ANALYSIS
-# test_mode is a static strap, 1 on the tester. It drives every internal
-# reset from its pin, so it is held at 1 on the reset selects. The timer
-# passes no rising edge through a clock gate whose test enable is held at
-# 1, so the config clock gate's test enable is left free, and the gate then
-# passes clk to the config registers.
-set_case_analysis 1 [get_pins -hierarchical {u_reset.*u_and_or/A2 u_reset.*u_select_inverter/A}]
+# test_mode is a static strap, held here at 1. It holds the config clock
+# gate open, so the config registers take every clk pulse, and drives every
+# internal reset from its pin.
+set_case_analysis 1 [get_ports test_mode]
 
 # Scan shift, every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/mau_budgets.sdc
-
-# TEST MODE
-set_input_delay {*}$outside -max 100 [get_ports test_mode]
-set_input_delay {*}$outside -min 0 [get_ports test_mode]
 
 # CONFIG INTERFACE
 set config_inputs [get_ports s_axi_* -filter "direction == input"]

@@ -174,16 +174,16 @@ if {[info exists clock_trunk_cell]} {
 
   # Sinks by branch
   set clock_net [[$block findBTerm clk] getNet]
-  set divider_cells {}
+  set config_gate_cells {}
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
       foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells] {
-        lappend divider_cells [get_full_name $cell]
+        lappend config_gate_cells [get_full_name $cell]
       }
     }
   }
   set taps {}
-  set divider_pins {}
+  set config_gate_pins {}
   set register_pins {}
   foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -192,16 +192,16 @@ if {[info exists clock_trunk_cell]} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $memory_macros} {
       lappend taps $iterm
-    } elseif {[$inst getName] in $divider_cells} {
-      lappend divider_pins $iterm
+    } elseif {[$inst getName] in $config_gate_cells} {
+      lappend config_gate_pins $iterm
     } else {
       lappend register_pins $iterm
     }
   }
   set tap_master [[[lindex $taps 0] getInst] getMaster]
   lassign [centroid $taps] center_x center_y
-  puts [format "clock trunk: %d taps around %.1f %.1f, %d top sinks, %d divider pins" \
-    [llength $taps] $center_x $center_y [llength $register_pins] [llength $divider_pins]]
+  puts [format "clock trunk: %d taps around %.1f %.1f, %d top sinks, %d config gate pins" \
+    [llength $taps] $center_x $center_y [llength $register_pins] [llength $config_gate_pins]]
 
   # Taps and splits
   # Each tap inverter stands just inside the band beside its slice pin, and
@@ -230,11 +230,11 @@ if {[info exists clock_trunk_cell]} {
   set register_root [insert_buffer -buffer_cell $clock_branch_buffer \
     -load_pins [lmap iterm $register_pins {pin_of $iterm}] -location [centroid $register_pins] \
     -buffer_name clock_register_root -net_name clock_register_root]
-  set divider_root [insert_buffer -buffer_cell $clock_branch_buffer \
-    -load_pins [lmap iterm $divider_pins {pin_of $iterm}] -location [centroid $divider_pins] \
-    -buffer_name clock_divider_root -net_name clock_divider_root]
+  set config_gate_root [insert_buffer -buffer_cell $clock_branch_buffer \
+    -load_pins [lmap iterm $config_gate_pins {pin_of $iterm}] -location [centroid $config_gate_pins] \
+    -buffer_name clock_config_gate_root -net_name clock_config_gate_root]
   set branch [insert_buffer -buffer_cell $clock_branch_buffer \
-    -load_pins [list [get_pins [get_name $register_root]/A] [get_pins [get_name $divider_root]/A]] \
+    -load_pins [list [get_pins [get_name $register_root]/A] [get_pins [get_name $config_gate_root]/A]] \
     -location [list $center_x $center_y] -buffer_name clock_branch -net_name clock_branch]
 
   # Trunk
@@ -378,7 +378,7 @@ if {[info exists clock_trunk_cell]} {
   set config_pins {}
   foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_full_name $cell] in $divider_cells} {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_full_name $cell] in $config_gate_cells} {
       continue
     }
     if {[get_full_name $pin] in $config_names} {
@@ -402,26 +402,26 @@ if {[info exists clock_trunk_cell]} {
     $tap_arrival $insertion [mean_arrival $core_pins] [llength $pads]]
 
   # The config clock sinks are brought level with the top's registers, so
-  # that paths between the two clocks see no skew. The divider register is
-  # then clocked about 300 ps ahead of every other register.
+  # that paths between the two clocks see no skew. The config clock gate is
+  # then clocked ahead of every other register by the config tree's delay.
   set level [mean_arrival $core_pins]
-  set divider_pads 0
+  set config_gate_pads 0
   while {[mean_arrival $config_pins] < $level} {
-    set pad [add_pad $divider_root]
+    set pad [add_pad $config_gate_root]
     if {[mean_arrival $config_pins] > $level} {
       remove_pad $pad
       break
     }
     lappend pads $pad
-    incr divider_pads
+    incr config_gate_pads
   }
-  puts [format "clock divider: config sinks at %.1f ps after %d delay buffers, divider clocked at %.1f ps" \
-    [mean_arrival $config_pins] $divider_pads [mean_arrival [lmap iterm $divider_pins {pin_of $iterm}]]]
+  puts [format "config clock gate: config sinks at %.1f ps after %d delay buffers, gate clocked at %.1f ps" \
+    [mean_arrival $config_pins] $config_gate_pads [mean_arrival [lmap iterm $config_gate_pins {pin_of $iterm}]]]
   detailed_placement
 
   # Repair must keep the trunk and the branch delays as built.
   set_dont_touch [get_nets [$clock_net getName]]
-  foreach cell [concat $trunk_cells $pads [lmap root [list $register_root $divider_root $branch] {sta::sta_to_db_inst $root}]] {
+  foreach cell [concat $trunk_cells $pads [lmap root [list $register_root $config_gate_root $branch] {sta::sta_to_db_inst $root}]] {
     set_dont_touch [get_cells [$cell getName]]
     set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
   }

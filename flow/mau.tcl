@@ -51,12 +51,13 @@ set strap_offset 0.3
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+set ready_cells {u_out_stage.ready_*}  ;# flops that see out_ready in its own cycle
+set ready_fence_size 12.0             ;# side of their fence at the pin, um
 
 # SCAN
 set scan_chains 16
 set scan_band_rows 10
-# The config clock divider register stays off the chains.
-set scan_exclude {*u_clock_divider*}
+set scan_exclude {}
 set scan_no_tail {*first_stage*}
 
 # CLOCK TREE

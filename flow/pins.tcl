@@ -25,10 +25,9 @@ if {$design eq "mau_slice"} {
   set_io_pin_constraint -pin_names [port_names {hdr_in_*}] -region left:$core_bottom-$logic_top
 
   # HEADER OUT
-  # out_ready reaches the select flops in the cycle it arrives. It enters on
-  # the band side at the east corner, because the top's share of its path
-  # runs along the band and is the longer one.
-  place_pin -pin_name out_ready -layer $pin_layer_vertical -location [list [expr {$die_width - 2}] $die_height] -force_to_die_boundary
+  # out_free comes from the output stage at the band's east end, so it
+  # enters on the band side at the east corner.
+  place_pin -pin_name out_free -layer $pin_layer_vertical -location [list [expr {$die_width - 2}] $die_height] -force_to_die_boundary
   set_io_pin_constraint -pin_names [port_names {hdr_out_*}] -region right:$core_bottom-$logic_top
 
   # BAND SIDE

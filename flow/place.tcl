@@ -14,6 +14,35 @@ if {[info exists signal_wire_layer]} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# OUTPUT STAGE FENCE
+# The flops that out_ready reaches in the cycle it arrives are fenced in a
+# square at the pin, because the wire to them is all of the top's share of
+# that path.
+if {[info exists ready_cells]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set pin_box [[lindex [[$block findBTerm out_ready] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set side [expr {round($ready_fence_size * $dbu)}]
+  set row [expr {round($row_height * $dbu)}]
+  set bottom [expr {[$core yMin] + (($pin_y - $side / 2 - [$core yMin]) / $row) * $row}]
+  set fence [odb::dbRegion_create $block ready_fence]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [expr {[$core xMax] - $side}] $bottom [$core xMax] [expr {$bottom + $side}]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {[string match $ready_cells [$inst getName]]} {
+      $fence addInst $inst
+      incr fenced
+    }
+  }
+  if {$fenced == 0} {
+    error "no cell matches $ready_cells"
+  }
+  puts "output stage fence: $fenced cells in $ready_fence_size um at the out_ready pin"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

@@ -74,7 +74,7 @@ proc nets_through_buffers {net} {
 # Follows a pin's net back through buffers and inverters to its source net.
 proc source_net {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
