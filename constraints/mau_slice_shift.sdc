@@ -7,10 +7,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Scan shift, every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# Shift keeps no hold budget at the inputs, since the chains and the top
-# change them at the tester's pace.
-set after_register 0
-set after_port 0
+# The hold budgets are those of the functional mode, since the same top
+# registers and port buffers launch the inputs in shift.
 source constraints/mau_slice_budgets.sdc
 
 # DRIVERS

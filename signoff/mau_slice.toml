@@ -51,94 +51,86 @@ reason = "bits 43:32 of every instruction slot are zero by the instruction forma
 # SLICE PORT BUDGETS
 # Derived in the Interface note, section Port budgets, and used unchanged by all four instances.
 # Hold budgets are 20 ps on inputs that a top register launches and 10 ps on those fed from a top port.
+# Scan shift keeps them, because the same top registers and port buffers launch those inputs there.
 [[timing.port]]
 name = "hdr_in_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.010, 0.480]
 
 [[timing.port]]
 name = "key_write"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.010, 0.300]
 
 [[timing.port]]
 name = "hdr_in_enable"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "hdr_in_write"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "key_sel*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "act_valid"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "act_slice*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "key_cand*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name = "probe_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.400]
 
 [[timing.port]]
 name = "hit_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "act_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.450]
 
 [[timing.port]]
 name = "hdr_out_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "out_free"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.300]
-
-# SCAN SHIFT
-# At 4 ns every port keeps at least 100 ps; the SDC gives each its
-# functional budget.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
 
 # DRIVERS AND LOADS
 # The top drives the slice's inputs from repeaters; header out bits run
