@@ -28,13 +28,16 @@ if {$design eq "mau_slice"} {
   # Rails and M5 straps feed the band and strips. M6 and M7 straps cross
   # the whole die and land on the slices' M5 straps, and the M8 and M9 mesh
   # above them carries nothing but power.
+  # M8 runs at a quarter of the M9 pitch, so that every bump pad stands over
+  # M8 crossings. At 0.4 ohm a square, M9 alone cannot carry a bump's current
+  # the 43 um to the next M8 strap.
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 6.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 6.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 6.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
