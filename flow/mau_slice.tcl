@@ -41,6 +41,7 @@ set supply_pin_layer M5
 set strap_width 0.12
 set strap_pitch 5.4
 set strap_offset 0.3
+set supply_pin_piece $strap_pitch  ;# length of the supply pin shapes in the abstract
 
 # PLACEMENT
 set place_density 0.66
