@@ -121,3 +121,9 @@ check-floorplan: $(LAYOUT_BUILD)/mau_slice/4_place.odb $(LAYOUT_BUILD)/mau/4_pla
 # The README's picture: the top and the slice, placed, side by side.
 readme-picture: pictures
 	convert \( $(LAYOUT_BUILD)/mau_placed.png -resize x420 \) \( $(LAYOUT_BUILD)/mau_slice_placed.png -resize x420 \) +append -strip doc/images/placed.png
+
+# SLICE PIN TABLE
+# The Interface note includes the slice's pins as its LEF view gives them.
+.PHONY: pin-table
+pin-table: $(LAYOUT_BUILD)/mau_slice/mau_slice.lef flow/pin_table.py
+	python3 flow/pin_table.py $< doc/slice_pins.rst

@@ -456,6 +456,50 @@ sta::redirect_file_begin $report_dir/between_levels.rpt
 sta::report_path_ends [lmap entry $worst { lindex $entry 1 }]
 sta::redirect_file_end
 
+# CROSSINGS
+# The worst path through each slice port, over all four copies, so that
+# every crossing shows up even where another one holds the worst paths of
+# its class. Ports that only clock, reset or test the slice are left to
+# the classes above.
+file delete $report_dir/crossing_paths.rpt
+set port_names {}
+foreach pin [get_pins [lindex $slice_names 0]/*] {
+  set port [regsub {\[[0-9]+\]$} [regsub {^.*/} [get_full_name $pin] {}] {}]
+  if {$port ni {clk scan_en scan_in scan_out} && $port ni $port_names} {
+    lappend port_names $port
+  }
+}
+set handle [open $report_dir/crossings.rpt w]
+puts $handle "Worst $check path through each slice port, corner [string toupper $corner], in ps\n"
+puts $handle [format "%-18s %-4s %9s  %s" port dir slack path]
+foreach port [lsort $port_names] {
+  set pins {}
+  foreach name $slice_names {
+    lappend pins {*}[get_pins $name/$port*]
+  }
+  set direction [get_property [lindex $pins 0] direction]
+  # Long start and end lists make the search slow, so the paths through the
+  # pins are found alone and those that stay inside a slice are dropped.
+  set end {}
+  foreach candidate [find_timing_paths -path_delay $delay -through $pins -group_path_count $path_count -sort_by_slack] {
+    if {[class_of $candidate] in $between_classes} {
+      set end $candidate
+      break
+    }
+  }
+  if {$end eq {}} {
+    puts $handle [format "%-18s %-4s %9s  %s" $port [string range $direction 0 2] none "no timed path"]
+    continue
+  }
+  puts $handle [format "%-18s %-4s %9.2f  %s -> %s" $port [string range $direction 0 2] [get_property $end slack] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  # The next search frees this one's paths, so each is reported at once.
+  sta::redirect_file_append_begin $report_dir/crossing_paths.rpt
+  sta::report_path_ends [list $end]
+  sta::redirect_file_end
+}
+close $handle
+
 # INPUTS UNCHANGED
 set changed {}
 foreach stamp $stamps {
