@@ -32,9 +32,10 @@ set_input_delay {*}$outside -max 355 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # Scan
-# The chains end in the slices, so scan_out keeps most of the cycle for the
-# wire from the slice edge to the port.
-set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+# The chains start in the slices, so scan_in keeps most of the cycle for the
+# wire from the port to the slice edge, where the slice's own budget takes
+# 300 ps. scan_out leaves a top flop.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

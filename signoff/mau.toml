@@ -76,7 +76,7 @@ input_ns = [0.0, 0.300]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "scan_out*"
