@@ -116,7 +116,14 @@ while {[llength $loads] > $scan_enable_root_loads} {
 # PORT BUFFERS
 # Every port that switches needs a buffer of its own at sign-off, and repair
 # at placement left many ports on logic.
+# Repair later removed some of these buffers to gain a few ps, which leaves
+# a port on logic at sign-off, so they are kept as placed.
 buffer_ports
+foreach inst [$block getInsts] {
+  if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 detailed_placement
 
 # CLOCK TREE
@@ -303,7 +310,29 @@ if {[info exists clock_trunk_cell]} {
       lappend root_nets [get_nets -of_objects [get_property $clock sources]]
     }
   }
+  # The output stage's fenced flops lie at the far end of the band, where
+  # the register tree reached them over long wires: 112 ps ahead of the mean
+  # at SS and 62 ps behind it at FF, so that hold repair at FF padded
+  # out_ready by 187 ps of SS delay. They get a root of their own at the
+  # fence, whose tree is built with the gated ones.
+  if {[info exists ready_cells]} {
+    set ready_iterms {}
+    foreach iterm [[$block findNet [get_name [lindex $root_nets 0]]] getITerms] {
+      if {[$iterm isInputSignal] && [string match $ready_cells [[$iterm getInst] getName]]} {
+        lappend ready_iterms $iterm
+      }
+    }
+    if {![llength $ready_iterms]} {
+      error "no clock pin of $ready_cells on the register root"
+    }
+    set ready_root [insert_buffer -buffer_cell $clock_branch_buffer -load_pins [lmap iterm $ready_iterms {pin_of $iterm}] \
+      -location [centroid $ready_iterms] -buffer_name clock_ready_root -net_name clock_ready_root]
+    puts "output stage clock: [llength $ready_iterms] flops on a root of their own"
+  }
   set gated_nets {}
+  if {[info exists ready_root]} {
+    lappend gated_nets [get_nets -of_objects [get_pins [get_name $ready_root]/Y]]
+  }
   foreach net $root_nets {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       if {[get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_clock_gate]} {
