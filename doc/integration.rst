@@ -24,8 +24,8 @@ The Makefile builds every view from the block's final databases.
      - Abstract of ``mau``, with its outline, pins, routing obstructions on
        M1 to M7 and its supply pins on M9.
    * - Liberty
-     - One timing model per corner, SS (0.63 V, 100 C) and FF (0.77 V,
-       0 C), each written in a session with that corner alone.
+     - One timing model per corner, SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+       and TT, each written in a session with that corner alone.
    * - Netlist
      - Verilog of ``mau`` with the ``mau_slice`` netlist as a module of its
        own, instantiated four times.
@@ -48,7 +48,12 @@ Clocks and resets
 * ``clk`` connects at the south-west corner, where the pipe's clock spine
   ends. The block's insertion delay is at most 650 ps for ``clk`` and 765 ps
   for the config clock, which the chip tree balances against the other
-  stages of the pipe.
+  stages of the pipe. Inside, a trunk of placed inverters runs up the west
+  strip and along the band to one tap inverter beside each slice's clock
+  pin, mid-way along the slice's band-side edge, and the top's own
+  registers hang on a tree below a branch at the trunk's centre. Flat
+  timing of run R5 at SS measured 629.4 ps of insertion for ``clk`` and
+  620.2 ps for the config clock, with 113.1 ps and 10.5 ps of skew.
 * ``cfg_phase`` is driven by the pipe on ``clk``. It is 1 in the ``clk``
   cycle before each rising edge of the fabric's config clock, so it toggles
   at every ``clk`` edge. It arrives within 300 ps of the ``clk`` edge and
@@ -57,12 +62,15 @@ Clocks and resets
   config clock (Specification, section Clocks).
 * The AXI4-Lite port is driven from the fabric's config clock, at half the
   ``clk`` rate, and its 780 ps budgets hold against that clock.
-* ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low and independent.
-  Each must be held low for at least 8 ``clk`` cycles with ``clk`` running
-  and ``cfg_phase`` toggling. Their release is synchronized inside the block.
+* ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low and independent,
+  and may be asserted and released in either order. Each must be held low
+  for at least 8 ``clk`` cycles with ``clk`` running and ``cfg_phase``
+  toggling. Their release is synchronized inside the block, and the core
+  takes its first header three ``clk`` edges after ``rst_n`` rises.
 * ``test_mode`` is static. It is 0 in function. In test it is 1, which
-  passes ``clk`` as the config clock and drives every internal reset from
-  its pin.
+  holds the config clock gate open, so the config flops shift on every
+  ``clk`` pulse, and drives every internal reset from its pin. It is
+  changed only while both resets are held.
 * ``scan_en`` selects shift at 250 MHz (4 ns on ``clk``) over 16 chains,
   ``scan_in`` and ``scan_out`` bit k for chain k.
 
@@ -90,6 +98,12 @@ Power
   own.
 * The block uses M1 to M7 for its own signals and M8 and M9 for its mesh,
   so chip signals do not route over it.
+* The IR figures assume the bump pattern of the Specification, section
+  Power: 16 um pads centred on M9 straps of their rail, each rail's bumps
+  86.4 um apart along a strap and the other rail's half way between, so
+  that the two rails together have a bump every 43.2 um in both
+  directions. The sign-off configuration lists every feed point. A chip that
+  feeds the block more sparsely must rerun the analysis.
 * Macro powers in the block's analysis are estimates (3 mW per
   ``fakeram_256x128``, 5 mW per ``fakeram7_256x256``, 1 mW per
   ``fakeregfile_64x64``).
@@ -124,7 +138,8 @@ the first header, in this order:
 7. Send headers.
 
 Each command is written as its staging words and then ``COMMAND``. A
-``COMMAND`` write waits while the previous command is busy, so software can
-issue commands back to back and count the write responses. Later updates
+``COMMAND`` write waits while the previous command is busy, and every write
+waits until the response of a command before it, so software can issue commands
+back to back and count the write responses. Later updates
 can be made while headers flow, because each write slot takes the place of
 one header and keeps the order of the header stream.

@@ -116,11 +116,12 @@ while {[llength $loads] > $scan_enable_root_loads} {
 # PORT BUFFERS
 # Every port that switches needs a buffer of its own at sign-off, and repair
 # at placement left many ports on logic.
-# Repair later removed some of these buffers to gain a few ps, which leaves
-# a port on logic at sign-off, so they are kept as placed.
+# Repair later removed an input's buffer to gain a few ps, which leaves the
+# port on logic at sign-off, so the input buffers are kept as placed. The
+# output buffers drive the top's long wires and stay free to be sized.
 buffer_ports
 foreach inst [$block getInsts] {
-  if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
+  if {[string match input* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

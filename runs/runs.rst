@@ -254,6 +254,56 @@ reports (cells, taps and macros).
      - 0
      - 23,312
      - :doc:`r4_slice_clock_tree`
+   * - R5
+     - slice
+     - routed repair
+     - +0.5 (-23.2 routed)
+     - 0.0
+     - +9.8
+     - 
+     - 
+     - 
+     - :doc:`r5_output_stage`
+   * - R5
+     - top
+     - routed repair
+     - -190.3 (flow; -176.3 at sign-off)
+     - -24.9
+     - +10.3
+     - 
+     - 
+     - 
+     - :doc:`r5_output_stage`
+   * - S4
+     - slice
+     - sign-off, whole
+     - +5.9
+     - 0.0
+     - met
+     - 
+     - 
+     - 
+     - :doc:`r5_output_stage`
+   * - R6
+     - top
+     - routed repair
+     - -91.0 (own timing, functional SDC)
+     - -44.8
+     - +5.9
+     - 
+     - 
+     - 
+     - :doc:`r5_output_stage`
+   * - R7
+     - top
+     - routed repair
+     - -179.8 (own timing, functional SDC)
+     - -44.6
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r5_output_stage`
 
 Empty cells were not recorded for that run.
 
