@@ -96,7 +96,7 @@ early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 # the top, and the project's own checks. Each runs even when one before it
 # fails, and the target fails if any did.
 SIGNOFF_RUNS := $(BUILD)/signoff
-OWN_CHECKS := check-floorplan flow-check check-final flat-timing scan-shift reset-x
+OWN_CHECKS := check-floorplan flow-check check-final flat-timing flat-timing-shift scan-shift reset-x
 
 .PHONY: signoff bumps
 signoff: final abstract-top

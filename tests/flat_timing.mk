@@ -12,6 +12,7 @@ FLAT_STAGE ?= 6_final
 FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
 FLAT_TIMING_THREADS ?= 4
 FLAT_SDC ?= constraints/mau.sdc
+FLAT_INSERTION_LIMITS ?= clk 650 cfg_clk 765
 STA ?= sta
 
 FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
@@ -19,7 +20,7 @@ FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
 # $(call flat_timing,CORNER,LIBRARIES)
 flat_timing = mkdir -p $(FLAT_TIMING_DIR)/$(1) && rm -f $(FLAT_TIMING_DIR)/$(1)/summary.txt && \
   CORNER=$(1) STAGE=$(FLAT_STAGE) BUILD=$(BUILD) REPORT_DIR=$(FLAT_TIMING_DIR)/$(1) \
-  SDC=$(FLAT_SDC) LIBERTY_FILES='$(2)' \
+  SDC=$(FLAT_SDC) LIBERTY_FILES='$(2)' INSERTION_LIMITS='$(FLAT_INSERTION_LIMITS)' \
   $(STA) -no_init -no_splash -exit -threads $(FLAT_TIMING_THREADS) tests/flat_timing.tcl \
   > $(FLAT_TIMING_DIR)/$(1)/sta.log 2>&1; \
   result=$$?; \
@@ -40,3 +41,10 @@ flat-timing-ss:
 
 flat-timing-ff:
 	@$(call flat_timing,ff,$(FF_LIBS) $(FLAT_MACRO_LIBS))
+
+# Scan shift, the same checks with the shift constraints, into a folder of
+# its own. Its clock is 4,000 ps, so hold at FF is what it adds.
+.PHONY: flat-timing-shift
+flat-timing-shift:
+	@$(MAKE) --no-print-directory flat-timing FLAT_SDC=constraints/mau_shift.sdc \
+	  FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/shift FLAT_INSERTION_LIMITS='clk 650'

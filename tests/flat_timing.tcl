@@ -16,7 +16,9 @@ set slice_module mau_slice
 # TARGETS
 # Insertion and skew count every register and macro clock pin of both
 # levels. Slack is judged on the paths that cross between the levels.
-set insertion_limits {clk 650 cfg_clk 765}
+# Scan shift has no cfg_clk (test mode holds the config gate open), so
+# its runs name only clk.
+set insertion_limits [setting INSERTION_LIMITS {clk 650 cfg_clk 765}]
 set skew_limit 120
 set unannotated_limit 0.001       ;# fraction of the loaded drivers
 set path_count 20
