@@ -7,7 +7,7 @@ LAYOUT_COMMON := flow/setup.tcl flow/$$*.tcl tools/tools.mk
 layout = DESIGN=$(1) $(LAYOUT_RUN) $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
-.PHONY: layout layout-slice layout-top abstract-slice abstract-top final final-slice final-top pictures check-floorplan readme-picture \
+.PHONY: layout layout-slice layout-top abstract-slice abstract-top final final-slice final-top pictures check-floorplan readme-picture ir-picture \
   route route-slice route-top
 .PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_scan.odb $(LAYOUT_BUILD)/%/3_pdn.odb $(LAYOUT_BUILD)/%/4_place.odb \
   $(LAYOUT_BUILD)/%/5_cts.odb $(LAYOUT_BUILD)/%/6_route.odb $(LAYOUT_BUILD)/%/6_eco.odb $(LAYOUT_BUILD)/%/6_final.odb \
@@ -112,6 +112,15 @@ $(LAYOUT_BUILD)/mau_slice_placed.png: $(LAYOUT_BUILD)/mau_slice/4_place.def flow
 
 $(LAYOUT_BUILD)/mau_placed.png: $(LAYOUT_BUILD)/mau/4_place.def $(LAYOUT_BUILD)/mau_slice/mau_slice.lef flow/picture.tcl
 	DESIGN=mau QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(LAYOUT_BUILD)/mau/picture.log 2>&1
+
+# IR MAP
+# The static drop of each supply net over the die, drawn from the ir folder
+# of a sign-off run of the top (IR_RUN is its --out folder) for doc/images.
+IR_RUN ?= $(LAYOUT_BUILD)/signoff/mau
+
+ir-picture:
+	$(PYTHON_EXE) flow/ir_picture.py $(IR_RUN)/ir $(LAYOUT_BUILD)/mau/6_final.def signoff/mau.limits.toml doc/images/ir_map.png \
+	  $(TOP_MACRO_LEFS) $(LAYOUT_BUILD)/mau_slice/mau_slice.lef
 
 # FLOORPLAN CHECK
 check-floorplan: $(LAYOUT_BUILD)/mau_slice/4_place.odb $(LAYOUT_BUILD)/mau/4_place.odb
