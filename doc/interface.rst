@@ -712,6 +712,21 @@ slice's FIFO is not empty. The FIFO's eight entries are the credits of the
 fetch stage: one is taken when a header's fetch is issued and returned when
 the header leaves the FIFO.
 
+Slice pins
+----------
+
+The table below is written by ``make pin-table`` from the slice's LEF view
+of the build that it names in the commit, and lists every signal pin by port:
+its direction, the number of pins, its edge, its layer and the range along
+that edge, counted from the south-west corner of the slice in its own
+orientation (R0). Slices 0 and 1 are placed R0 and slices 2 and 3 MX, which
+swaps the north and south edges and keeps west and east; the column Edge (MX)
+gives the side as placed there. The pins are the same for all four
+instances. The supply pins (``VDD`` and ``VSS``) are M5 straps over the whole
+height of the slice and are not listed.
+
+.. include:: slice_pins.rst
+
 Port budgets
 ------------
 
@@ -804,6 +819,15 @@ then cost their setup at SS. Flat timing checks the top's side.
      - 300
      - 
      - 389
+
+The same budgets hold in both modes of the slice. In scan shift (clock of
+4,000 ps, ``scan_en`` held at 1) the setup budgets leave far more than the
+functional slack, and the hold budgets of the functional mode stay, since
+the same top registers and port buffers launch the slice's inputs there.
+The four instances use these budgets unchanged; flat timing with both
+levels' extracted parasitics checks each instance's side of every
+crossing (``make flat-timing``, section Flat timing of the Verification
+plan).
 
 The slice share is the period less the budget and the 20 ps setup
 uncertainty. The top's share of each crossing is the budget less its own

@@ -517,3 +517,31 @@ a falling edge. Every other input is idle, with the valids, ``scan_en`` and
 ``scan_out`` are read twice a cycle and must never be X or Z. The run fails
 at once if ``in_ready`` is known before the first edge, because the check
 would then prove nothing. Data outputs are not checked there.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels as one design (``tests/flat_timing.tcl``
+in OpenSTA): the top's final netlist and SPEF, and the slice's final netlist
+with its SPEF read once under each of the four instance paths, with the
+functional constraints of the top (``constraints/mau.sdc``), SS for setup and
+FF for hold, one corner a session. ``make flat-timing-shift`` repeats both
+corners with the scan shift constraints (``constraints/mau_shift.sdc``).
+Each run fails unless:
+
+* every file is present, every cell has a timing view, and at most 0.1% of
+  the driving pins have no parasitics,
+* every register and macro clock pin of both levels is reached by a
+  propagated clock,
+* at SS, ``clk`` reaches its sinks within 650 ps and ``cfg_clk`` within
+  765 ps, with at most 120 ps of skew over the sinks of each,
+* the worst path of each class between the levels (top to slice, slice to
+  top, slice to slice) has no negative slack.
+
+Paths inside a slice and inside the top are reported with their worst slack
+and not judged here; the sign-off command judges each level alone. Each run
+writes ``summary.txt``, ``clocks.rpt``, ``classes.rpt`` (the worst 20 paths
+of each class), ``between_levels.rpt`` (the worst paths between the levels
+in full) and ``crossings.rpt`` with ``crossing_paths.rpt`` (the worst path
+through each slice port over all four instances). The results of each run
+are recorded in the run records.
