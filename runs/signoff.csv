@@ -19,20 +19,20 @@ mau,synth_cells,15702
 mau,timed_endpoints,38870
 mau,wire_length_um,1.59485e+06
 mau_slice,bench_back_to_back_headers_per_kcycle,1000
-mau_slice,bench_cycles,22673
+mau_slice,bench_cycles,22813
 mau_slice,bench_headers_per_kcycle,892
-mau_slice,bench_latency_cycles,13
-mau_slice,bench_workload_end_ns,14585
-mau_slice,bench_workload_start_ns,9795
-mau_slice,cell_area_um2,11946.4
-mau_slice,core_area_um2,19184.5
-mau_slice,die_area_um2,34744.6
+mau_slice,bench_latency_cycles,14
+mau_slice,bench_workload_end_ns,14679
+mau_slice,bench_workload_start_ns,9888
+mau_slice,cell_area_um2,11603.4
+mau_slice,core_area_um2,18815.5
+mau_slice,die_area_um2,34371
 mau_slice,excepted_endpoints,0
 mau_slice,exceptions,2
-mau_slice,hold_slack_ns,0.007675
+mau_slice,hold_slack_ns,0.005569
 mau_slice,period_ns,0.709
-mau_slice,power_mw,51.1284
-mau_slice,setup_slack_ns,-0.049552
-mau_slice,synth_cells,48860
-mau_slice,timed_endpoints,70296
-mau_slice,wire_length_um,691570
+mau_slice,power_mw,53.7681
+mau_slice,setup_slack_ns,0.010266
+mau_slice,synth_cells,46885
+mau_slice,timed_endpoints,66624
+mau_slice,wire_length_um,688145
