@@ -299,11 +299,13 @@ command on the RTL and from placement run P7.
      - With the heads out of the slice, its utilization falls below 63% on
        the frozen outline (about 61.6% by the plan's own figures).
      - low
-     - No outline change: the outline was frozen at RTL freeze, and the
-       floorplan check allows 63% within 2 points. The measured
-       utilization is reported by the floorplan check.
+     - The die keeps its frozen outline. The flow sizes the slice's core
+       at 63% of its cells, taps and macros, so the slice came out 2.16 um
+       lower (172.96 x 198.72 um, 34,371 um2), within the frozen area, and
+       the band is 4.32 um taller. The floorplan check allows 63% within 2
+       points and reports the measured utilization.
      - the floorplan check's utilization
-     - open
+     - closed: 64.4% in run R8
    * - 25
      - A reset of the 4,108 head flops would cost about 4,108 AND gates and
        open the head gates in reset, with no function, since

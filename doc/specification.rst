@@ -621,7 +621,11 @@ The outline is fixed at RTL freeze:
      - 231,009
 
 The slice's height is its core at 63% utilization of the synthesized cells,
-taps and macros, over the width that the macro row sets. The die is two
+taps and macros, over the width that the macro row sets. Since the head
+registers moved to the top's output stage (Design review, row 24), the same
+rule gives the slice 198.72 um (34,371 um2), 2.16 um less than at freeze
+and within the frozen area. The die keeps its frozen outline, and the band
+between the rows of slices is 4.32 um taller. The die is two
 slices, an 11.98 um channel, two 16.2 um edge strips and 1.08 um core margins wide, and 1.5 times
 as tall as wide.
 
@@ -669,7 +673,7 @@ the output stage.
 
 The slice's north edge carries 921 signal pins on 172.96 um, one every
 0.19 um, which is one pin in about four M5 tracks (48 nm pitch). Its west
-and east edges carry 514 and 512 pins on 200.88 um.
+and east edges carry 514 and 512 pins on 198.72 um.
 
 Layers
 ~~~~~~

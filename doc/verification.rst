@@ -483,20 +483,22 @@ stages of each chain.
      - Chain lengths
    * - ``mau_slice``
      - 4
-     - 16,675
-     - 4,169, and 4,168 on chain 3
+     - 15,758
+     - 3,940, and 3,938 on chain 3
    * - ``mau``
      - 16
-     - 72,002 with the slices
-     - 4,501, and 4,500 on chains 3, 7 and 11 and 4,490 on chain 15
+     - 72,500 with the slices
+     - 4,532, and 4,530 on chains 3, 7, 11 and 15 and 4,528 on chain 14
 
-At the top, chain k runs through 332 top flops (322 on chain 15) and then
-through chain k mod 4 of slice k/4. The config clock divider register is the
-only register left without scan.
+The figures are from the placed netlists of runs R8 (slice) and R9 (top).
+At the top, chain k starts at ``scan_in[k]``, runs through chain k mod 4 of
+slice k/4 to that slice's ``scan_out`` pin, and then through 592 top flops
+(588 on chain 14) to ``scan_out[k]``. Every register of both levels is on a
+chain.
 
 The bench holds ``scan_en`` at 1, and at the top also ``test_mode`` at 1 with
-``cfg_phase`` held still, so the config flops shift only through the divider
-bypass. It starts from unknown registers and shifts zeros, then ones, each
+``cfg_phase`` held still: test mode holds the config clock gate open, so the
+config flops shift on every ``clk`` edge. It starts from unknown registers and shifts zeros, then ones, each
 as long as the longest chain, then a random sequence twice that length, at
 4 ns a cycle. It checks that:
 
