@@ -1,11 +1,15 @@
 # HAND-OFF
 # Each level's views and constraints are copied into build/handoff/LEVEL
-# with a SHA-256 manifest. They are prerequisites by name only, and the
-# recipes do nothing but copy.
+# with a SHA-256 manifest and manifest.txt, which names the commit, the
+# run (HANDOFF_RUN) and the stage that the views came from. They are
+# prerequisites by name only, and the recipes do nothing but copy.
 BUILD ?= build
 FINAL_STAGE ?= 6_final
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := mau_slice mau
+# The run that built the final databases, as the run table names it.
+HANDOFF_RUN ?= unnamed
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo ' with uncommitted changes')
 
 handoff_views = $(addprefix $(BUILD)/$(1)/,$(FINAL_STAGE).gds $(FINAL_STAGE).v $(FINAL_STAGE).spef \
   $(1).lef $(1)_ss.lib $(1)_ff.lib $(1)_tt.lib)
@@ -35,4 +39,5 @@ $(HANDOFF_LEVELS:%=handoff-%): handoff-%:
 	cp $(BUILD)/$*/$(FINAL_STAGE).spef $(HANDOFF_DIR)/$*/$*.spef
 	cp $(BUILD)/$*/$*.lef $(BUILD)/$*/$*_ss.lib $(BUILD)/$*/$*_ff.lib $(BUILD)/$*/$*_tt.lib $(HANDOFF_DIR)/$*/
 	cp --parents $(call handoff_constraints,$*) $(HANDOFF_DIR)/$*/
+	printf 'level %s\ncommit %s\nrun %s\nstage %s\n' '$*' '$(HANDOFF_COMMIT)' '$(HANDOFF_RUN)' '$(FINAL_STAGE)' > $(HANDOFF_DIR)/$*/manifest.txt
 	cd $(HANDOFF_DIR)/$* && find . -type f ! -name manifest.sha256 | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > manifest.sha256

@@ -13,6 +13,7 @@ FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
 FLAT_TIMING_THREADS ?= 4
 FLAT_SDC ?= constraints/mau.sdc
 FLAT_INSERTION_LIMITS ?= clk 650 cfg_clk 765
+FLAT_FREE_PORTS ?=
 STA ?= sta
 
 FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
@@ -20,7 +21,7 @@ FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)
 # $(call flat_timing,CORNER,LIBRARIES)
 flat_timing = mkdir -p $(FLAT_TIMING_DIR)/$(1) && rm -f $(FLAT_TIMING_DIR)/$(1)/summary.txt && \
   CORNER=$(1) STAGE=$(FLAT_STAGE) BUILD=$(BUILD) REPORT_DIR=$(FLAT_TIMING_DIR)/$(1) \
-  SDC=$(FLAT_SDC) LIBERTY_FILES='$(2)' INSERTION_LIMITS='$(FLAT_INSERTION_LIMITS)' \
+  SDC=$(FLAT_SDC) LIBERTY_FILES='$(2)' INSERTION_LIMITS='$(FLAT_INSERTION_LIMITS)' FREE_PORTS='$(FLAT_FREE_PORTS)' \
   $(STA) -no_init -no_splash -exit -threads $(FLAT_TIMING_THREADS) tests/flat_timing.tcl \
   > $(FLAT_TIMING_DIR)/$(1)/sta.log 2>&1; \
   result=$$?; \
@@ -43,8 +44,11 @@ flat-timing-ff:
 	@$(call flat_timing,ff,$(FF_LIBS) $(FLAT_MACRO_LIBS))
 
 # Scan shift, the same checks with the shift constraints, into a folder of
-# its own. Its clock is 4,000 ps, so hold at FF is what it adds.
+# its own. Its clock is 4,000 ps, so hold at FF is what it adds. scan_en and
+# test_mode are freed, since OpenSTA stops the clock at a clock gate whose
+# test enable is held at 1 (the first run lost 71,009 of 72,542 clock pins).
 .PHONY: flat-timing-shift
 flat-timing-shift:
 	@$(MAKE) --no-print-directory flat-timing FLAT_SDC=constraints/mau_shift.sdc \
-	  FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/shift FLAT_INSERTION_LIMITS='clk 650'
+	  FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/shift FLAT_INSERTION_LIMITS='clk 650' \
+	  FLAT_FREE_PORTS='scan_en test_mode'

@@ -211,6 +211,12 @@ verdict PASS parasitics $detail
 set ::clock_tree_built 1
 if {[catch {
   read_sdc $sdc_file
+  # OpenSTA passes no rising edge through a clock gate whose test enable is
+  # held at 1, so a shift run frees the ports named here: every scan flop's
+  # shift and functional inputs are then timed at the shift clock.
+  foreach port [setting FREE_PORTS ""] {
+    unset_case_analysis [get_ports $port]
+  }
   set_propagated_clock [all_clocks]
 } message]} {
   verdict FAIL constraints $message
