@@ -52,8 +52,10 @@ Clocks and resets
   strip and along the band to one tap inverter beside each slice's clock
   pin, mid-way along the slice's band-side edge, and the top's own
   registers hang on a tree below a branch at the trunk's centre. Flat
-  timing of run R5 at SS measured 629.4 ps of insertion for ``clk`` and
-  620.2 ps for the config clock, with 113.1 ps and 10.5 ps of skew.
+  timing of runs R8 and R9 at SS measured 653.3 ps of insertion for
+  ``clk``, 3.3 ps over that bound, and 621.6 ps for the config clock, with
+  135.1 ps and 10.6 ps of skew; the ``clk`` figures are open (run records,
+  Flat timing of runs R8 and R9).
 * ``cfg_phase`` is driven by the pipe on ``clk``. It is 1 in the ``clk``
   cycle before each rising edge of the fabric's config clock, so it toggles
   at every ``clk`` edge. It arrives within 300 ps of the ``clk`` edge and
@@ -104,6 +106,9 @@ Power
   that the two rails together have a bump every 43.2 um in both
   directions. The sign-off configuration lists every feed point. A chip that
   feeds the block more sparsely must rerun the analysis.
+* With that pattern the top's run T3 measured 2.37% on VDD and 2.67% on
+  VSS at TT, over its 2.0% share, highest in the edge strips; each slice's
+  own drop was 0.375% (run S5). The map is ``doc/images/ir_map.png``.
 * Macro powers in the block's analysis are estimates (3 mW per
   ``fakeram_256x128``, 5 mW per ``fakeram7_256x256``, 1 mW per
   ``fakeregfile_64x64``).

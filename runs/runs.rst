@@ -78,7 +78,7 @@ reports (cells, taps and macros).
      - slice
      - placement
      - -72.6
-     - -18.3
+     - -18.28 (sign-off)
      - not run
      - 
      - not run
@@ -304,6 +304,56 @@ reports (cells, taps and macros).
      - 
      - 
      - :doc:`r5_output_stage`
+   * - R8
+     - slice
+     - routed repair
+     - +0.4 (-29.7 routed, -3.1 after fill)
+     - 0.0
+     - +10.1
+     - 
+     - 0
+     - 
+     - :doc:`r8_r9_closure`
+   * - S5
+     - slice
+     - sign-off, whole
+     - +10.3
+     - 0.0
+     - met
+     - 
+     - drc: 2 markers
+     - 
+     - :doc:`r8_r9_closure`
+   * - R8
+     - top
+     - routed repair
+     - -172.3 (flow; -130.3 at sign-off)
+     - -42.05 (sign-off)
+     - +7.1
+     - 
+     - 0
+     - 
+     - :doc:`r8_r9_closure`
+   * - R9
+     - top
+     - routed repair
+     - -43.0 (flow; -73.0 at sign-off)
+     - -18.28 (sign-off)
+     - +4.0
+     - 
+     - 0
+     - 
+     - :doc:`r8_r9_closure`
+   * - T3
+     - top
+     - sign-off, whole
+     - -73.0
+     - -18.28
+     - met
+     - 
+     - drc: 2 markers in the slices
+     - 
+     - :doc:`r8_r9_closure`
 
 Empty cells were not recorded for that run.
 
