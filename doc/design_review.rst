@@ -198,7 +198,7 @@ command on the RTL and from placement run P7.
      - flat timing at SS and FF of the ``out_ready``, ``out_free`` and
        edge 13 paths, ``backpressure``, and ``latency_cycles`` of
        ``workload``
-     - open
+     - open: flat timing of R8 and R9 meets on ``out_free`` (+91.24 ps SS) and fails on ``hdr_out_data`` (-24.00 ps SS); ``out_ready`` no longer reaches the slices, and the top misses on it by 33.2 ps (T3)
    * - 15
      - ``in_valid`` reached the enable of the slot data register's clock
        gate through the credit count in the cycle it arrived. The gate is
@@ -210,7 +210,7 @@ command on the RTL and from placement run P7.
        depends on a port in the cycle it arrives.
      - sign-off timing of the top, and ``back_to_back_commands`` and
        ``reset_sweep`` for the slot data
-     - open
+     - open: the gate's miss is gone; ``in_valid`` into the slot registers misses by 33.8 ps at SS (T3); the bench runs pass (S5, T3)
    * - 16
      - ``cfg_clk`` came from a divider register, so in RTL it rose a delta
        after ``clk`` and config registers sampled core registers already
@@ -222,7 +222,7 @@ command on the RTL and from placement run P7.
        clocks then rise in the same simulation step.
      - counters read in traffic by the testbench on the RTL and both
        netlists, and the equivalence of the top with its control checks
-     - open
+     - closed: counters read in traffic pass on the RTL and both levels' netlists (bench and gatesim, S5 and T3)
    * - 17
      - The plan gave no minimum length for the resets. A core reset shorter
        than its synchronizer and registered reset, or too short for the
@@ -245,7 +245,7 @@ command on the RTL and from placement run P7.
        bit 95 first.
      - the reference model's CRC checked against a known answer computed
        independently, and every lookup of the testbench against the model
-     - open
+     - closed: the known answers pass in the bench (S5, T3)
    * - 19
      - A staging write taken while a command waits for issue changes the
        command: with ``out_ready`` held at 0 the slot cannot issue, the slot
@@ -256,7 +256,7 @@ command on the RTL and from placement run P7.
        as the RTL already did. Only the Interface note's text was wrong.
      - a staging write directly after ``COMMAND`` with ``out_ready`` held
        at 0, checked through a lookup
-     - open
+     - closed: the bench passes with the check (S5, T3)
    * - 20
      - The plan did not say how a core reset meets a command that waits for
        issue, or a slot that wrote just before the reset's first edge.
@@ -266,7 +266,7 @@ command on the RTL and from placement run P7.
        error flag through the reset (Interface note, Commands).
      - ``reset_sweep`` (resets at each cycle after the ``COMMAND`` and at
        every offset of the slot's write)
-     - open
+     - closed: ``reset_sweep`` passes (S5, T3)
    * - 21
      - The rule that no clock-gate enable depends on a port contradicted
        the rule that every register group with a load enable has a gate
@@ -278,7 +278,7 @@ command on the RTL and from placement run P7.
        named as exceptions.
      - sign-off timing of both levels, and the list of clock-gate enables
        in the RTL
-     - open
+     - closed: no clock-gate enable is among the setup misses of either level (S5, T3)
    * - 22
      - A ``cfg_clk`` made with edges 1, 2 and 5 in scan shift would time
        the config flops at twice their real period, since the gate passes
@@ -287,7 +287,7 @@ command on the RTL and from placement run P7.
      - Only the functional constraints create ``cfg_clk``; in shift the
        config flops are timed on ``clk``.
      - the sign-off command's clock and timing checks in the shift mode
-     - open
+     - closed: the shift mode's clock and timing checks pass at both levels (S5, T3)
    * - 23
      - The slice pin counts were stale: 921 north pins with ``out_free``,
        512 on the east edge, on the 172.96 um outline.
@@ -313,4 +313,4 @@ command on the RTL and from placement run P7.
      - low
      - Only V0, V1, ``sel`` and F are reset. The heads have none.
      - the four-state reset simulation (``out_valid`` known and 0 in reset)
-     - open
+     - closed: the four-state reset run passes in CI
