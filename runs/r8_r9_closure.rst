@@ -3,8 +3,10 @@ R8, S5 and R9: input port buffers, the slice's whole run and the scan enable bou
 
 Run R8 is both levels rebuilt from commit ``ad592c8``: the output stage's
 flops on a clock root of their own (from R6), the top's M8 straps at a
-quarter of the M9 pitch and the slice's supply pins in pieces of one strap
-pitch (the grid change of the IR record), and only the input port buffers
+quarter of the M9 pitch, so that every bump pad stands over M8 crossings,
+and the slice's supply pins written in pieces of 5.4 um, so that the top's
+IR analysis loads each slice along its straps rather than at their centres
+(the grid change against the top's IR drop of 16.8% in T2), and only the input port buffers
 kept through repair. S5 is the slice's whole sign-off run on R8. R9 rebuilds
 the top from commit ``9a92564`` with scan_en bounded in the flow's
 constraints. All runs at 8 threads.
