@@ -61,8 +61,8 @@ set scan_exclude {}
 set scan_no_tail {*first_stage*}
 
 # CLOCK TREE
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx4_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_max_slew 50
 set clock_max_skew 40
