@@ -725,12 +725,15 @@ The slice grid ends in M5 straps, which are its supply pins. The top joins
 them with M6 and M7 straps and carries an M8 and M9 mesh fed from bumps,
 which the IR analysis models as source points.
 
-The M8 and M9 straps are 1.6 um wide at a 43.2 um pitch, with 1.0 um
-between the VDD and VSS strap of a pair. A bump is a 16 um pad centred on
-an M9 strap of its rail. Bumps of one rail stand 86.4 um apart along each
-strap, and the other rail's bumps lie half way between, so the two rails
-together have a bump every 43.2 um in both directions. The IR analysis
-feeds each bump at eight points along the strap under its pad.
+The M8 and M9 straps are 1.6 um wide, with 1.0 um between the VDD and VSS
+strap of a pair. M9 runs at a 43.2 um pitch and M8 at 10.8 um. A bump is a
+16 um pad centred on an M9 strap of its rail. Bumps of one rail stand
+86.4 um apart along each strap, and the other rail's bumps lie half way
+between, so the two rails together have a bump every 43.2 um in both
+directions. The M9 pairs are centred across the core and the bump rows on
+the die's height, so the outer pairs stand about 20 um from the west and
+east edges and the outer rows 13.5 um from the south and north edges. The
+IR analysis feeds each bump at eight points along the strap under its pad.
 
 The static drops of the two levels add, because a slice cell sees the top's
 drop at the slice's supply pins and then the slice's own. We share the

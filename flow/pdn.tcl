@@ -38,7 +38,15 @@ if {$design eq "mau_slice"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 6.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 6.0
+  # The M9 pairs, which carry the bumps, are centred across the core. From
+  # an offset of 6 um the east strip was 36 um from the nearest pair and had
+  # the highest drop on both rails.
+  set core [ord::get_db_core]
+  set core_width [expr {([$core xMax] - [$core xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pair_width [expr {2 * 1.6 + 1.0}]
+  set pairs [expr {int(($core_width - $pair_width) / 43.2) + 1}]
+  set m9_offset [format %.3f [expr {($core_width - ($pairs - 1) * 43.2 - $pair_width) / 2}]]
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset $m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
