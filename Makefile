@@ -92,17 +92,27 @@ early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 	signoff run signoff/mau.toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau.early
 
 # SIGN-OFF
-# Every level rebuilt to GDS, the sign-off command on the slice and then on
-# the top, and the project's own checks. Each runs even when one before it
-# fails, and the target fails if any did.
+# Every level rebuilt to GDS, the sign-off command on the slice and on the
+# top, and the project's own checks. Each runs even when another fails, and
+# the target fails if any did. With make -j3 the three run side by side; the
+# top's levels check reads the slice's report at the end of its run, which
+# the slice's shorter run has written by then.
 SIGNOFF_RUNS := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan flow-check check-final flat-timing flat-timing-shift scan-shift reset-x
 
-.PHONY: signoff bumps
+# Cores for a sign-off run, when others share the machine
+# (JOBS_mau_slice=N, JOBS_mau=N)
+signoff_cores = $(if $(JOBS_$(1)),-j $(JOBS_$(1)))
+
+.PHONY: signoff signoff-mau_slice signoff-mau own-checks bumps
 signoff: final abstract-top
-	status=0; \
-	signoff run signoff/mau_slice.toml --out $(SIGNOFF_RUNS)/mau_slice || status=1; \
-	signoff run signoff/mau.toml --out $(SIGNOFF_RUNS)/mau || status=1; \
+	$(MAKE) --no-print-directory -k signoff-mau_slice signoff-mau own-checks
+
+signoff-mau_slice signoff-mau: signoff-%:
+	signoff run signoff/$*.toml $(call signoff_cores,$*) --out $(SIGNOFF_RUNS)/$*
+
+own-checks:
+	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
