@@ -354,6 +354,16 @@ reports (cells, taps and macros).
      - drc: 2 markers in the slices
      - 
      - :doc:`r8_r9_closure`
+   * - R10
+     - top
+     - routed repair
+     - -16.4 (flow; -35.7 at sign-off)
+     - -1.743 (sign-off)
+     - +10.9
+     - 
+     - 0
+     - 
+     - :doc:`r10_top_clock_and_grid`
 
 Empty cells were not recorded for that run.
 

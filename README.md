@@ -139,8 +139,9 @@ steps.
 `build/` should be a link to a folder under `/var/cache`.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
-the slice and then the top, and the project's own checks; it runs outside
-CI. Other targets: `make synth`, `make layout`, `make route`, `make final`,
+the slice and on the top, and the project's own checks; it runs outside
+CI. `make -j3 signoff` runs the three side by side, and `JOBS_mau_slice=N`
+and `JOBS_mau=N` give each sign-off run its cores. Other targets: `make synth`, `make layout`, `make route`, `make final`,
 `make abstract-slice`, `make abstract-top`, `make handoff`, `make check-final`,
 `make flat-timing`, `make flat-timing-shift`, `make bumps`, `make pictures`,
 `make readme-picture`, `make ir-picture`, `make pin-table`, `make check-floorplan`,
