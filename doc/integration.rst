@@ -52,10 +52,9 @@ Clocks and resets
   strip and along the band to one tap inverter beside each slice's clock
   pin, mid-way along the slice's band-side edge, and the top's own
   registers hang on a tree below a branch at the trunk's centre. Flat
-  timing of runs R8 and R9 at SS measured 653.3 ps of insertion for
-  ``clk``, 3.3 ps over that bound, and 621.6 ps for the config clock, with
-  135.1 ps and 10.6 ps of skew; the ``clk`` figures are open (run records,
-  Flat timing of runs R8 and R9).
+  timing of runs R8 and R10 at SS measured 624.2 ps of insertion for
+  ``clk`` and 591.5 ps for the config clock, with 104.4 ps and 15.4 ps of
+  skew (run record R10). At FF the figures are 421.7 ps and 396.1 ps.
 * ``cfg_phase`` is driven by the pipe on ``clk``. It is 1 in the ``clk``
   cycle before each rising edge of the fabric's config clock, so it toggles
   at every ``clk`` edge. It arrives within 300 ps of the ``clk`` edge and
@@ -106,9 +105,13 @@ Power
   that the two rails together have a bump every 43.2 um in both
   directions. The sign-off configuration lists every feed point. A chip that
   feeds the block more sparsely must rerun the analysis.
-* With that pattern the top's run T3 measured 2.37% on VDD and 2.67% on
-  VSS at TT, over its 2.0% share, highest in the edge strips; each slice's
-  own drop was 0.375% (run S5). The map is ``doc/images/ir_map.png``.
+* The M9 pairs are centred across the core, about 20 um from the west and
+  east edges, and the bump rows on the die's height, 13.5 um from the south
+  and north edges, with VDD in the southmost row.
+* With that pattern the top's IR analysis of run R10 measured 2.36% on VDD
+  at TT, over its 2.0% share, at a context macro near the west edge, and
+  1.94% on VSS. Each slice's own drop was 0.375% (run S5). The map is
+  ``doc/images/ir_map.png``.
 * Macro powers in the block's analysis are estimates (3 mW per
   ``fakeram_256x128``, 5 mW per ``fakeram7_256x256``, 1 mW per
   ``fakeregfile_64x64``).
