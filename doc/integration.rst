@@ -108,10 +108,10 @@ Power
 * The M9 pairs are centred across the core, about 20 um from the west and
   east edges, and the bump rows on the die's height, 13.5 um from the south
   and north edges, with VDD in the southmost row.
-* With that pattern the top's IR analysis of run R10 measured 2.36% on VDD
-  at TT, over its 2.0% share, at a context macro near the west edge, and
-  1.94% on VSS. Each slice's own drop was 0.375% (run S5). The map is
-  ``doc/images/ir_map.png``.
+* With that pattern the top's run T4 measured 2.50% on VDD and 2.20% on
+  VSS at TT, over its 2.0% share, worst near the north edge for VDD and at
+  the south-east corner for VSS. Each slice's own drop was 0.375% (run
+  S6). The map is ``doc/images/ir_map.png``.
 * Macro powers in the block's analysis are estimates (3 mW per
   ``fakeram_256x128``, 5 mW per ``fakeram7_256x256``, 1 mW per
   ``fakeregfile_64x64``).

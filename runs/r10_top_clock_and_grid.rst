@@ -54,22 +54,37 @@ Fix. The M9 pairs are centred across the core (``flow/pdn.tcl``), about
 rails on the die's height, 13.5 um from the south and north edges. The
 pitches and the pattern of the specification are unchanged.
 
-Result (``signoff run signoff/mau.toml --only ir`` on the layout with both
-fixes, TT):
+Result. The IR check run alone (``signoff run signoff/mau.toml --only
+ir``, TT) read:
 
 .. code-block:: text
 
    OPEN  ir           1 of 2 items passed, 997 s
          fail drop/VDD: 2.3593 % (at most 2), 16.5 mV at u_lookup.g_context[1].u_context.u_macro (21.46, 310.416)
 
-VSS passes (1.94%, from 2.67%), and the edges no longer stand out in the
-map. The worst VDD point is now a context macro. The core grid puts no M5
-to M6 vias over a macro, and the memory grid joined only M4 to M5, so the
-M5 straps over the 28 um tall context macros reached M6 only beyond their
-ends. The next logic point reads 1.91%. A join of M5 to M6 in the memory
-grid (``add_pdn_connect -grid memories -layers {M5 M6}``) added no via
-there, and the layout came out unchanged, so it was taken back. The VDD
-drop stays open.
+with VSS at 1.94%. The whole run T4 of release 1.0, on the same layout,
+reads more. The whole run also simulates the workload for its power
+figures; we did not find which of its inputs raised the drop.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2893 s
+         fail drop/VDD: 2.5006 % (at most 2), 17.5 mV at load_slew34646 (200.502, 570.51)
+         fail drop/VSS: 2.204 % (at most 2), 15.4 mV at clkbuf_leaf_14__14656_ (386.964, 19.98)
+
+Against T3 (2.37% and 2.67%), VSS gained 0.47 points and VDD lost 0.13.
+T4's map still shows the east and west strips highest on both rails, so the
+place of the outer M9 pairs was not what makes those strips high.
+VDD's worst point is again near the north edge, now 56.7 um past its last
+bump row (48.6 um before): with the rows of the two rails alternating, one
+rail always ends a row pitch short of an edge, and centring the rows
+spread that gap over both rails. VDD's worst point in the run alone was a
+context macro. The core grid puts no M5 to M6 vias over a macro, and the
+memory grid joined only M4 to M5, so the M5 straps over the 28 um tall
+context macros reach M6 only beyond their ends. A join of M5 to M6 in the
+memory grid (``add_pdn_connect -grid memories -layers {M5 M6}``) added no
+via there, and the layout came out unchanged, so it was taken back. The
+drop stays open on both rails.
 
 Timing
 ------

@@ -364,6 +364,26 @@ reports (cells, taps and macros).
      - 0
      - 
      - :doc:`r10_top_clock_and_grid`
+   * - S6
+     - slice
+     - sign-off, whole (release 1.0)
+     - +10.3
+     - 0
+     - +5.6
+     - 
+     - drc: 2 markers
+     - 
+     - :doc:`release_1_0`
+   * - T4
+     - top
+     - sign-off, whole (release 1.0), not ended at the record
+     - -35.7
+     - -1.743
+     - met
+     - 
+     - drc: 2 markers in the slices
+     - 
+     - :doc:`release_1_0`
 
 Empty cells were not recorded for that run.
 

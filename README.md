@@ -14,20 +14,24 @@ FIFOs. There are 42 SRAM macros.
 ![Placed top (left) and slice (right)](doc/images/placed.png)
 
 The picture is made by `make readme-picture` from the placed databases of
-runs R8 (slice) and R9 (top). The top's static IR drop map, from run T3, is
-`doc/images/ir_map.png` (`make ir-picture`).
+runs R8 (slice) and R10 (top). The top's static IR drop map, from the IR
+check of run R10, is `doc/images/ir_map.png` (`make ir-picture`).
 
 ## Status
 
-Both levels are laid out to GDS at full size and the sign-off command has
-run whole on both: S5 on the slice, T3 on the top. The design is **not
-signed off**. The slice passes every check but drc, where two markers of
-one rule stand (M1 wires of the router beside cell pins). The top also
-misses setup at SS by 73.0 ps on its port paths into the slices, the port
-skew of six head registers at FF by 1.2 ps and its IR share (2.37% and
-2.67% against 2.0%), and flat timing shows the top's registers clocked up to
-135 ps after the slices'. Every miss is listed in `signoff/pending` with its
-figure and cause.
+Release 1.0 is commit `475bedf`. The design is **not signed off**. From a
+clean checkout of that commit, `make -j3 signoff` rebuilt both levels to
+the same netlists as runs R8 and R10 and ran the sign-off command on each
+and the project's own checks (`runs/release_1_0.rst`):
+
+- `mau_slice`: SIGNOFF OPEN (run S6). 28 checks pass; drc stays open with
+  two markers of one rule (M1 wires of the router beside cell pins).
+- `mau`: run T4 had not ended when these records were written. Of its checks, 22 passed (among them lvs, equiv, rtl, gatesim, bench, mutants, crossings, macros on the slice's LEF and Liberty, electrical, corners and power), and drc, ir and setup slack are open; routing, clocks and the rest were still running.
+- The project's own checks all pass: flat timing in both modes at SS and
+  FF, clock insertion and skew, SLVT share, floorplan, flow checks, scan
+  shift and the four-state reset run.
+
+Every miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit `8901bc3` with the outline of the
 specification (section Trial layout); the changes since then each come from
@@ -36,36 +40,35 @@ its frozen outline, 392.47 x 588.60 um (231,009 um2). The slice, sized by
 the flow at 63% utilization, is now 172.96 x 198.72 um (34,371 um2), within
 its frozen area of 34,745 um2.
 
-Figures are from the layouts of commit `9a92564` (slice run R8, built
-unchanged from `ad592c8`; top run R9) and the runs named in each row
-(`runs/runs.rst`). S5 is the slice's whole sign-off run, T3 the top's
-(commit `5aa0ce0`).
+Figures are from the layouts of commit `475bedf` (slice run R8, built
+unchanged since `ad592c8`; top run R10) and the runs named in each row
+(`runs/runs.rst`). S6 and T4 are the whole sign-off runs of release 1.0.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV | 709 ps | slice +10.3 ps; top -73.0 ps (1,038 of 25,666 endpoints) | S5, T3 |
-| Hold at SS, TT and FF | 0 ps | slice +5.6 ps, top +4.0 ps | S5, T3 |
-| Flat timing between the levels, setup at SS | met | top to slice +7.34 ps; slice to top -24.00 ps (`hdr_out_data`) | flat timing of R8 and R9 |
-| Flat timing between the levels, hold at FF | met | top to slice -7.09 ps (`in_header`); slice to top +30.08 ps | flat timing of R8 and R9 |
-| Flat timing in scan shift | met | setup met; hold at FF met (+13.11 ps, +30.08 ps) | flat timing of R8 and R9 |
-| Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 653.3 ps clk, 621.6 ps cfg_clk at SS | flat timing of R8 and R9 |
-| Clock skew, flat | 120 ps | 135.1 ps clk, 10.6 ps cfg_clk | flat timing of R8 and R9 |
-| Port skew at the port registers | sign-off bar | slice met; top 36.6 ps against 35.45 ps at FF (6 head registers) | S5, T3 |
-| Router violations | 0 | slice 0, top 0 | R8, R9 |
-| DRC | no class beyond a stock block's | slice 2 markers of V0.M1.AUX.3; top 2, both inside slices | S5, T3 |
-| LVS | clean | slice clean, top clean | S5, T3 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.37% VDD, 2.67% VSS | S5, T3 |
-| Power (workload, TT) | | slice 53.8 mW, top 301.8 mW with the four slices | S5, T3 |
+| Core clock, setup at SS with OCV | 709 ps | slice +10.3 ps; top -35.7 ps (238 of 25,666 endpoints) | S6, T4 |
+| Hold at SS, TT and FF | 0 ps | slice +5.6 ps, top met | S6, T4 |
+| Flat timing between the levels, setup at SS | met | top to slice +7.01 ps; slice to top +5.31 ps | flat timing of R8 and R10 |
+| Flat timing between the levels, hold at FF | met | top to slice +3.41 ps; slice to top +27.68 ps | flat timing of R8 and R10 |
+| Flat timing in scan shift | met | setup met; hold at FF +13.60 ps, +27.68 ps | flat timing of R8 and R10 |
+| Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 624.2 ps clk, 591.5 ps cfg_clk at SS | flat timing of R8 and R10 |
+| Clock skew, flat | 120 ps | 104.4 ps clk, 15.4 ps cfg_clk | flat timing of R8 and R10 |
+| Port skew at the port registers | sign-off bar | slice met; top not read (T4 unfinished; 36.6 ps against 35.45 ps at FF in T3) | S6, T4 |
+| Router violations | 0 | slice 0, top 0 | R8, R10 |
+| DRC | no class beyond a stock block's | slice 2 markers of V0.M1.AUX.3; top 2, both inside slices | S6, T4 |
+| LVS | clean | slice clean, top clean | S6, T4 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.50% VDD, 2.20% VSS | S6, T4 |
+| Power (workload, TT) | | slice 53.8 mW, top passes its check (figure in T4's report, unfinished; 301.8 mW in T3) with the four slices | S6, T4 |
 | Throughput, sustained workload | at least 850 headers per 1,000 cycles | 892 | testbench `workload`, RTL and netlists |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back` |
 | Latency without collisions | at most 14 cycles | 14 | testbench `workload` |
-| Coverage | 90% lines and branches | 100% of lines and branches | T3 |
-| Mutants | sign-off bars | 96.7% (29 of 30), control 95% (19 of 20) | T3 |
-| Slice cells | about 70,000 | 46,885 synthesized, 72,608 placed | S5 |
-| SLVT share | at most 25% a level | slice 18.4%, top 18.4% of cells | `make check-final`, R8 and R9 |
-| Slice utilization | 63% | 64.4% placed (within 2 points) | floorplan check, R8 |
-| Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | floorplan check, R9 |
-| Channels between slices | at most 12 um | 11.98 um | floorplan check, R9 |
+| Coverage | 90% lines and branches | 100% of lines and branches | S6, T4 |
+| Mutants | sign-off bars | slice 100%; top passes | S6, T4 |
+| Slice cells | about 70,000 | 46,885 synthesized, 72,608 placed | S6 |
+| SLVT share | at most 25% a level | slice 18.4%, top 16.6% of cells | `make check-final`, release 1.0 |
+| Slice utilization | 63% | 64.4% placed (within 2 points) | floorplan check, release 1.0 |
+| Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | floorplan check, release 1.0 |
+| Channels between slices | at most 12 um | 11.98 um | floorplan check, release 1.0 |
 
 The SRAM macros have typical views only, so every figure on a path through
 them, and the power and IR figures, are estimates.
@@ -88,41 +91,42 @@ Closed:
 - The flow as make-driven Tcl stages at both levels, to GDS and views per
   corner (`flow/`), and `make handoff` with a manifest naming the commit,
   run and stage.
-- Equivalence and RTL comparison at both levels in the sign-off command
-  (the top's chains now start in the slices), scan shift simulation through
-  all 4 and 16 chains, and the four-state reset run.
-- Every sign-off check of the slice except drc (S5); of the top, 24 checks
-  (T3), among them LVS, gatesim, crossings, sdc, electrical, grid, macros
-  and routing.
-- Top setup from -176.3 ps (R5) to -73.0 ps, output setup, minimum period,
-  SLVT share (26.2% to 18.4%) and IR (16.8% to 2.67%) of the top; setup of
-  the slice.
+- Equivalence and RTL comparison at both levels in the sign-off command,
+  scan shift simulation through all 4 and 16 chains, and the four-state
+  reset run.
+- Every sign-off check of the slice except drc (S6).
+- Flat timing between the levels in both modes at SS and FF, with clock
+  insertion and skew: the top's tree now uses the slice's faster buffers,
+  which clocks its registers 34 ps earlier (`runs/r10_top_clock_and_grid.rst`,
+  `runs/flat_timing_r10.rst`).
+- Top setup from -176.3 ps (R5) to -35.7 ps (R10), output setup, minimum
+  period, SLVT share (26.2% to 16.6%) of the top; setup of the slice.
+- Release 1.0 from a clean checkout (`runs/release_1_0.rst`).
 
 Open (each miss is in `signoff/pending` with its figure):
 
-- drc, V0.M1.AUX.3, in the slice and so in the top: the router's M1
-  jumpers beside cell pins. Closing M1 to the router left the macro pin
-  channels unroutable, and a second pass with M1 after an M2-only pass left
-  8 violations (`runs/r8_r9_closure.rst`).
-- Setup of the top at SS, -73.0 ps: `in_header` into the slices (928
-  endpoints), `in_valid` and `out_ready` into top registers (-33.8 ps and
-  -33.2 ps), `hdr_out_data` into the head registers (-15.7 ps), an action
-  bank address (-13.0 ps).
-- Flat timing: `clk` insertion 653.3 ps and skew 135.1 ps, slice to top
-  setup -24.00 ps, top to slice hold -7.09 ps. The top's registers are
-  clocked up to 135 ps after the slices' sinks; the hold delay cells that
-  this puts on `hdr_out_data` cost its setup (`runs/flat_timing_r9.rst`).
-- Port skew of six head registers at FF, 36.6 ps against 35.45 ps.
-- Static IR drop of the top, 2.37% and 2.67% against 2.0%, highest in the
-  edge strips.
+- drc, V0.M1.AUX.3, in the slice and so in the top: the router's M1 wires
+  beside cell pins, which the slice needs for its macro pin channels. Four
+  attempts are recorded (`runs/r8_r9_closure.rst`,
+  `runs/r10_top_clock_and_grid.rst`).
+- Setup of the top at SS in its own sign-off, -35.7 ps: `in_header`
+  into the slices' `hdr_in_data`, which flat timing meets (+7.01 ps); the top
+  alone reads the slice through its Liberty view and counts the port budget
+  from its own registers.
+- Static IR drop of the top, 2.50% on VDD and 2.20% on VSS against 2.0%,
+  worst near the north edge and at the south-east corner; the east and west
+  strips stay highest on both rails.
+- Port skew of six head registers at FF (36.6 ps against 35.45 ps in T3),
+  not read again: T4 had not ended.
+- The checks of T4 that had not ended (routing, clocks and the rest).
 - The levels check of the top, while the slice is not PASS.
-- Known weaknesses: two surviving mutants (a counter's bit 23; the dispatch
-  queue's launch records, which any 8-cycle reset empties); the RTL's
-  assertions fire on random start states before reset; 22 bits of the first
-  hash register are compared by random simulation in the RTL comparison, not
-  proved; the flow's slack reads a few ps from sign-off's.
-- `make signoff` has not been run from a clean checkout, and no release has
-  been made.
+- Release checks not run: `signoff run --release` at the top (see the
+  release record).
+- Known weaknesses: two surviving mutants found earlier (a counter's bit
+  23; the dispatch queue's launch records, which any 8-cycle reset empties);
+  the RTL's assertions fire on random start states before reset; 22 bits of
+  the first hash register are compared by random simulation in the RTL
+  comparison, not proved; the flow's slack reads a few ps from sign-off's.
 
 ## Use
 
