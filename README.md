@@ -19,7 +19,7 @@ check of run R10, is `doc/images/ir_map.png` (`make ir-picture`).
 
 ## Status
 
-Release 1.0 is commit `475bedf`. The design is **not signed off**. From a
+Release 1.0 is commit `475bedf` (tag `v1.0`). The design is **not signed off**. From a
 clean checkout of that commit, `make -j3 signoff` rebuilt both levels to
 the same netlists as runs R8 and R10 and ran the sign-off command on each
 and the project's own checks (`runs/release_1_0.rst`):
