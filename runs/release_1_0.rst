@@ -37,7 +37,7 @@ Verdicts
        not applicable: frozen, antenna, rebuilt, levels, faults
    * - T4
      - ``signoff run signoff/mau.toml -j 8``
-     - not ended when this record was written (about 110 minutes in): 22 checks passed, drc, ir and slack open; routing, clocks and the rest still running
+     - SIGNOFF FAIL mau (not signed off): 24 passed; failed: clocks, record; open: ir, drc, slack, levels; not applicable: frozen, antenna, rebuilt, faults (2 hours). clocks failed only on the stale pending row of the FF port skew, which now passes (row removed); record failed on setup_slack_ns -0.03572 against -0.073026 recorded from T3, as T4 ran without --record; power 300.2 mW
    * - release, slice
      - ``signoff run signoff/mau_slice.toml --release -j 4``
      - SIGNOFF FAIL mau_slice (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -69,7 +69,7 @@ The slice's drc item, as S5 read it:
          along the direction perpendicular to the M1 length' at (12.45, 94.09)
          in mau_slice, (162.24, 27.68) in mau_slice; stock blocks have none
 
-T4's open items, as far as it had run:
+T4's open items:
 
 .. code-block:: text
 
@@ -85,7 +85,8 @@ T4's open items, as far as it had run:
 
 The passed checks of T4 were lock, size, structure, design, equiv, bench,
 coverage, gatesim, rtl, lvs, mutants, crossings, power, grid, placement,
-parasitics, electrical, corners and macros.
+parasitics, electrical, corners, macros, constrained, routing and goals,
+with the remaining items of the 24.
 
 Flat timing
 -----------
@@ -104,8 +105,8 @@ Failed or unchecked
   slices, which flat timing meets.
 * Top IR drop, 2.50% on VDD and 2.20% on VSS against 2.0%.
 * The levels check of the top, while the slice is not PASS.
-* T4's checks that had not ended when the records were written, among them
-  routing and clocks (the port skew that T3 failed at FF); T4's verdict.
+* T4's record check (figures in runs/signoff.csv are T3's) and its clocks
+  check on the stale port skew row; both need a new whole top run.
 * ``signoff run --release`` at the top was not run.
 * The drc deck runs on a sample of windows (72 of the slice's 360), so
   other markers of the same rule may stand outside those drawn.

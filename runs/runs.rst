@@ -376,7 +376,7 @@ reports (cells, taps and macros).
      - :doc:`release_1_0`
    * - T4
      - top
-     - sign-off, whole (release 1.0), not ended at the record
+     - sign-off, whole (release 1.0)
      - -35.7
      - -1.743
      - met

@@ -26,7 +26,12 @@ and the project's own checks (`runs/release_1_0.rst`):
 
 - `mau_slice`: SIGNOFF OPEN (run S6). 28 checks pass; drc stays open with
   two markers of one rule (M1 wires of the router beside cell pins).
-- `mau`: run T4 had not ended when these records were written. Of its checks, 22 passed (among them lvs, equiv, rtl, gatesim, bench, mutants, crossings, macros on the slice's LEF and Liberty, electrical, corners and power), and drc, ir and setup slack are open; routing, clocks and the rest were still running.
+- `mau`: SIGNOFF FAIL (run T4). 24 checks pass, port skew among them;
+  drc, ir, setup slack and levels are open, and two checks fail on records
+  rather than on the design: clocks, on the pending row of the port skew
+  that T4 no longer misses (now removed), and record, since T4's setup
+  figure (-35.7 ps) differs from the one recorded from T3 (-73.0 ps) and T4
+  ran without --record.
 - The project's own checks all pass: flat timing in both modes at SS and
   FF, clock insertion and skew, SLVT share, floorplan, flow checks, scan
   shift and the four-state reset run.
@@ -53,12 +58,12 @@ unchanged since `ad592c8`; top run R10) and the runs named in each row
 | Flat timing in scan shift | met | setup met; hold at FF +13.60 ps, +27.68 ps | flat timing of R8 and R10 |
 | Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 624.2 ps clk, 591.5 ps cfg_clk at SS | flat timing of R8 and R10 |
 | Clock skew, flat | 120 ps | 104.4 ps clk, 15.4 ps cfg_clk | flat timing of R8 and R10 |
-| Port skew at the port registers | sign-off bar | slice met; top not read (T4 unfinished; 36.6 ps against 35.45 ps at FF in T3) | S6, T4 |
+| Port skew at the port registers | sign-off bar | slice met; top met (T4) | S6, T4 |
 | Router violations | 0 | slice 0, top 0 | R8, R10 |
 | DRC | no class beyond a stock block's | slice 2 markers of V0.M1.AUX.3; top 2, both inside slices | S6, T4 |
 | LVS | clean | slice clean, top clean | S6, T4 |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.50% VDD, 2.20% VSS | S6, T4 |
-| Power (workload, TT) | | slice 53.8 mW, top passes its check (figure in T4's report, unfinished; 301.8 mW in T3) with the four slices | S6, T4 |
+| Power (workload, TT) | | slice 53.8 mW, top 300.2 mW with the four slices | S6, T4 |
 | Throughput, sustained workload | at least 850 headers per 1,000 cycles | 892 | testbench `workload`, RTL and netlists |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back` |
 | Latency without collisions | at most 14 cycles | 14 | testbench `workload` |
@@ -116,9 +121,8 @@ Open (each miss is in `signoff/pending` with its figure):
 - Static IR drop of the top, 2.50% on VDD and 2.20% on VSS against 2.0%,
   worst near the north edge and at the south-east corner; the east and west
   strips stay highest on both rails.
-- Port skew of six head registers at FF (36.6 ps against 35.45 ps in T3),
-  not read again: T4 had not ended.
-- The checks of T4 that had not ended (routing, clocks and the rest).
+- The record check of T4: its setup figure differs from the one recorded
+  from T3 in `runs/signoff.csv`, since T4 ran without --record.
 - The levels check of the top, while the slice is not PASS.
 - Release checks not run: `signoff run --release` at the top (see the
   release record).
