@@ -49,6 +49,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 source $::env(ECO_REPAIR)
 
 write_db $build_dir/6_eco.odb
+write_def $build_dir/6_eco.def
 
 # REPORTS
 extract_parasitics -ext_model_file $extraction_rules

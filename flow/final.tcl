@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_v0.odb
 set ::clock_tree_built 1
 read_sdc constraints/${design}_flow.sdc
 set_propagated_clock [all_clocks]

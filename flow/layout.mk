@@ -12,7 +12,8 @@ layout = DESIGN=$(1) $(LAYOUT_RUN) $(2) > $(3) 2>&1 \
 .PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_scan.odb $(LAYOUT_BUILD)/%/3_pdn.odb $(LAYOUT_BUILD)/%/4_place.odb \
   $(LAYOUT_BUILD)/%/5_cts.odb $(LAYOUT_BUILD)/%/6_route.odb $(LAYOUT_BUILD)/%/6_eco.odb $(LAYOUT_BUILD)/%/6_final.odb \
   $(LAYOUT_BUILD)/%/6_final.def $(LAYOUT_BUILD)/%/6_final.v $(LAYOUT_BUILD)/%/6_final.spef $(LAYOUT_BUILD)/%/6_final.gds \
-  $(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v
+  $(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v \
+  $(LAYOUT_BUILD)/%/6_eco.def $(LAYOUT_BUILD)/%/6_eco.gds $(LAYOUT_BUILD)/%/6_v0.odb $(LAYOUT_BUILD)/%_v0.txt
 .SECONDEXPANSION:
 
 layout: layout-slice layout-top
@@ -54,14 +55,33 @@ $(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v: $(LAYOUT_BUILD)/%/6_r
 $(LAYOUT_BUILD)/%/6_eco.odb: $(LAYOUT_BUILD)/%/6_route.odb flow/eco.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	$(call layout,$*,flow/eco.tcl,$(LAYOUT_BUILD)/$*/6_eco.log)
 
+# V0 ENCLOSURE REPAIR
+# The routed repair's layout is streamed with the cells' layouts, the cuts
+# that the router's M1 closes in are listed (flow/v0_spots.py), and their
+# nets are routed again. The final layout's cuts are listed the same way,
+# as a record of the stage (6_final_v0.txt).
+$(LAYOUT_BUILD)/%/6_eco.def: $(LAYOUT_BUILD)/%/6_eco.odb ;
+
+$(LAYOUT_BUILD)/%/6_eco.gds: $(LAYOUT_BUILD)/%/6_eco.def flow/gds.py
+	GDS_LEFS='$(call gds_lefs,$*)' GDS_LAYOUTS='$(call gds_layouts,$*)' GDS_EMPTY_ALLOWED='$(GDS_EMPTY_ALLOWED)' \
+	  $(PYTHON_EXE) flow/gds.py $* $< $@ > $(LAYOUT_BUILD)/$*/6_eco_gds.log 2>&1 || { cat $(LAYOUT_BUILD)/$*/6_eco_gds.log; rm -f $@; exit 1; }
+
+$(LAYOUT_BUILD)/mau/6_eco.gds: $(LAYOUT_BUILD)/mau_slice/6_final.gds
+
+$(LAYOUT_BUILD)/%_v0.txt: $(LAYOUT_BUILD)/%.gds flow/v0_spots.py
+	$(PYTHON_EXE) flow/v0_spots.py $< $@
+
+$(LAYOUT_BUILD)/%/6_v0.odb: $(LAYOUT_BUILD)/%/6_eco.odb $(LAYOUT_BUILD)/%/6_eco_v0.txt flow/v0_repair.tcl $(LAYOUT_COMMON)
+	$(call layout,$*,flow/v0_repair.tcl,$(LAYOUT_BUILD)/$*/6_v0.log)
+
 # FILL AND GDS
 # The final stage fills the rows and writes the database, DEF, netlists and
 # parasitics. The GDS merges the cells' and the slices' layouts into it.
 final: final-slice final-top
-final-slice: $(LAYOUT_BUILD)/mau_slice/6_final.gds
-final-top: $(LAYOUT_BUILD)/mau/6_final.gds
+final-slice: $(LAYOUT_BUILD)/mau_slice/6_final.gds $(LAYOUT_BUILD)/mau_slice/6_final_v0.txt
+final-top: $(LAYOUT_BUILD)/mau/6_final.gds $(LAYOUT_BUILD)/mau/6_final_v0.txt
 
-$(LAYOUT_BUILD)/%/6_final.odb: $(LAYOUT_BUILD)/%/6_eco.odb flow/final.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+$(LAYOUT_BUILD)/%/6_final.odb: $(LAYOUT_BUILD)/%/6_v0.odb flow/final.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
 	$(call layout,$*,flow/final.tcl,$(LAYOUT_BUILD)/$*/6_final.log)
 
 $(LAYOUT_BUILD)/%/6_final.def $(LAYOUT_BUILD)/%/6_final.v $(LAYOUT_BUILD)/%/6_final.spef: $(LAYOUT_BUILD)/%/6_final.odb ;
