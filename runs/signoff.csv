@@ -29,10 +29,10 @@ mau_slice,core_area_um2,18815.5
 mau_slice,die_area_um2,34371
 mau_slice,excepted_endpoints,0
 mau_slice,exceptions,2
-mau_slice,hold_slack_ns,0.005569
+mau_slice,hold_slack_ns,0.00553
 mau_slice,period_ns,0.709
-mau_slice,power_mw,53.7681
-mau_slice,setup_slack_ns,0.010266
+mau_slice,power_mw,53.7678
+mau_slice,setup_slack_ns,0.010282
 mau_slice,synth_cells,46885
 mau_slice,timed_endpoints,66624
-mau_slice,wire_length_um,688145
+mau_slice,wire_length_um,688140
