@@ -100,14 +100,16 @@ Power
 * The block uses M1 to M7 for its own signals and M8 and M9 for its mesh,
   so chip signals do not route over it.
 * The IR figures assume the bump pattern of the Specification, section
-  Power: 16 um pads centred on M9 straps of their rail, each rail's bumps
-  86.4 um apart along a strap and the other rail's half way between, so
-  that the two rails together have a bump every 43.2 um in both
-  directions. The sign-off configuration lists every feed point. A chip that
+  Power: 16 um pads centred on M9 straps of their rail, in rows 43.2 um
+  apart; along a row the rails alternate from one M9 pair to the next, and
+  each pair alternates from row to row, so that each rail has a bump in
+  every row on every other pair, 86.4 um apart along a strap and along a
+  row. The sign-off configuration lists every feed point. A chip that
   feeds the block more sparsely must rerun the analysis.
 * The M9 pairs are centred across the core, about 20 um from the west and
   east edges, and the bump rows on the die's height, 13.5 um from the south
-  and north edges, with VDD in the southmost row.
+  and north edges. Both rails have bumps in the outer rows; VDD takes the
+  westmost pair in the southmost row.
 * With that pattern the top's run T4 measured 2.50% on VDD and 2.20% on
   VSS at TT, over its 2.0% share, worst near the north edge for VDD and at
   the south-east corner for VSS. Each slice's own drop was 0.375% (run

@@ -727,13 +727,17 @@ which the IR analysis models as source points.
 
 The M8 and M9 straps are 1.6 um wide, with 1.0 um between the VDD and VSS
 strap of a pair. M9 runs at a 43.2 um pitch and M8 at 10.8 um. A bump is a
-16 um pad centred on an M9 strap of its rail. Bumps of one rail stand
-86.4 um apart along each strap, and the other rail's bumps lie half way
-between, so the two rails together have a bump every 43.2 um in both
-directions. The M9 pairs are centred across the core and the bump rows on
-the die's height, so the outer pairs stand about 20 um from the west and
-east edges and the outer rows 13.5 um from the south and north edges. The
-IR analysis feeds each bump at eight points along the strap under its pad.
+16 um pad centred on an M9 strap of its rail. Bump rows stand 43.2 um
+apart. Along a row the rails alternate from one M9 pair to the next, and
+each pair alternates from row to row, so each rail has bumps in every row
+on every other pair, 86.4 um apart along a strap and along a row. With
+rows of one rail only, one rail always ended a row pitch short of the
+north or south edge (2.50% on VDD by the north edge in run T4). The M9
+pairs are centred across the core and the bump rows on the die's height,
+so the outer pairs stand about 20 um from the west and east edges and the
+outer rows, which carry both rails, 13.5 um from the south and north
+edges. The IR analysis feeds each bump at eight points along the strap
+under its pad.
 
 The static drops of the two levels add, because a slice cell sees the top's
 drop at the slice's supply pins and then the slice's own. We share the
