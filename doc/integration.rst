@@ -55,6 +55,9 @@ Clocks and resets
   timing of runs R8 and R10 at SS measured 624.2 ps of insertion for
   ``clk`` and 591.5 ps for the config clock, with 104.4 ps and 15.4 ps of
   skew (run record R10). At FF the figures are 421.7 ps and 396.1 ps.
+  The current layout (run R11) reads 697.5 ps and 179.4 ps for ``clk`` at
+  SS, over the 650 ps and 120 ps that the chip tree is promised; that is
+  open (run record R11).
 * ``cfg_phase`` is driven by the pipe on ``clk``. It is 1 in the ``clk``
   cycle before each rising edge of the fabric's config clock, so it toggles
   at every ``clk`` edge. It arrives within 300 ps of the ``clk`` edge and
@@ -110,10 +113,11 @@ Power
   east edges, and the bump rows on the die's height, 13.5 um from the south
   and north edges. Both rails have bumps in the outer rows; VDD takes the
   westmost pair in the southmost row.
-* With that pattern the top's run T4 measured 2.50% on VDD and 2.20% on
-  VSS at TT, over its 2.0% share, worst near the north edge for VDD and at
-  the south-east corner for VSS. Each slice's own drop was 0.375% (run
-  S6). The map is ``doc/images/ir_map.png``.
+* With that pattern the top's run T5 measured 2.44% on VDD and 2.35% on
+  VSS at TT, over its 2.0% share, both worst at a clock buffer among the
+  output registers in the east strip (with the earlier pattern, T4 read
+  2.50% and 2.20%). Each slice's own drop was 0.375% (run S8). The map is
+  ``doc/images/ir_map.png``.
 * Macro powers in the block's analysis are estimates (3 mW per
   ``fakeram_256x128``, 5 mW per ``fakeram7_256x256``, 1 mW per
   ``fakeregfile_64x64``).

@@ -384,6 +384,56 @@ reports (cells, taps and macros).
      - drc: 2 markers in the slices
      - 
      - :doc:`release_1_0`
+   * - R11
+     - slice
+     - routed repair, V0 enclosure repair
+     - +10.3 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 
+     - 0
+     - 
+     - :doc:`r11_v0_repair_and_top_tree`
+   * - S7
+     - slice
+     - sign-off, whole
+     - +10.3
+     - 0
+     - +5.5
+     - 
+     - drc: none under the rule; failed on its pending row only
+     - 
+     - :doc:`r11_v0_repair_and_top_tree`
+   * - S8
+     - slice
+     - sign-off, whole (SIGNOFF PASS, and PASS with --release)
+     - +10.3
+     - 0
+     - +5.5
+     - 
+     - clean
+     - 
+     - :doc:`r11_v0_repair_and_top_tree`
+   * - R11
+     - top
+     - routed repair (with clock gate copies; -82.5 without, as landed)
+     - -89.8 (flow; -88.1 after fill)
+     - 
+     - +5.3
+     - 
+     - 0
+     - 
+     - :doc:`r11_v0_repair_and_top_tree`
+   * - T5
+     - top
+     - sign-off, whole (with clock gate copies)
+     - -99.3
+     - -44.62
+     - +5.9
+     - 
+     - clean; failed on its pending row only
+     - 
+     - :doc:`r11_v0_repair_and_top_tree`
 
 Empty cells were not recorded for that run.
 
