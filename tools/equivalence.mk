@@ -26,4 +26,4 @@ equivalence-slice:
 	@$(call equivalence_check,mau_slice,$(EQUIVALENCE_SLICE_NETLIST),$(SLICE_MACRO_LIBS),,)
 
 equivalence-top:
-	@$(call equivalence_check,mau,$(EQUIVALENCE_TOP_NETLIST),$(TOP_MACRO_LIBS),mau_slice,)
+	@$(call equivalence_check,mau,$(EQUIVALENCE_TOP_NETLIST),$(TOP_MACRO_LIBS),mau_slice,--merge-clock-gate-copies)
