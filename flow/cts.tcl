@@ -301,6 +301,83 @@ if {[info exists clock_trunk_cell]} {
   global_connect
   detailed_placement
 
+  # CLOCK GATE COPIES
+  # A clock gate whose registers spread farther than clock_gate_span gets a
+  # copy for each part of them, each with the gate's own enable, test
+  # enable and clock, placed among its part's registers. The head registers
+  # of slice 0's output lie in two columns 188 um apart, one beside the
+  # slice's pins and one at the output pins, and a single gate's tree over
+  # them took 243 to 285 ps, which set the whole register tree's insertion.
+  # The parts are found by halving the longer side at the median until each
+  # part fits the span.
+  if {[info exists clock_gate_span]} {
+    set span [expr {round($clock_gate_span * [$block getDbUnitsPerMicron])}]
+    proc split_parts {iterms span} {
+      set xs {}
+      set ys {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {max($width, $height) <= $span || [llength $iterms] < 2} {
+        return [list $iterms]
+      }
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set keyed {}
+      foreach iterm $iterms {
+        lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+      }
+      set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+      set half [expr {[llength $sorted] / 2}]
+      concat [split_parts [lrange $sorted 0 [expr {$half - 1}]] $span] [split_parts [lrange $sorted $half end] $span]
+    }
+    set copies 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if {$cell eq "" || ![get_property $cell is_clock_gate]} continue
+      # The config clock gate makes cfg_clk and stays whole.
+      if {[$inst getName] in $config_gate_cells} continue
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      set sinks [lmap iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      set parts [split_parts $sinks $span]
+      if {[llength $parts] < 2} continue
+      foreach part [lrange $parts 1 end] {
+        incr copies
+        set name [$inst getName]_part$copies
+        place_inst -name $name -cell [$master getName] -location [centroid $part]
+        set copy [$block findInst $name]
+        foreach pin {CLK ENA SE} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            [$copy findITerm $pin] connect $net
+          }
+        }
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        foreach iterm $part {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$copy findITerm GCLK] connect $net
+      }
+      set location [centroid [lindex $parts 0]]
+      $inst setLocation [expr {round([lindex $location 0] * [$block getDbUnitsPerMicron])}] \
+        [expr {round([lindex $location 1] * [$block getDbUnitsPerMicron])}]
+      puts "clock gate [$inst getName]: [llength $sinks] registers in [llength $parts] parts"
+    }
+    puts "clock gates: $copies copies"
+    global_connect
+    detailed_placement
+  }
+
   # Trees below the roots
   # A tree built on the root nets together with the gated nets beneath them
   # leaves the gated branches unbalanced, so the gated nets get their trees
