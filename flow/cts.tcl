@@ -180,6 +180,31 @@ if {[info exists clock_trunk_cell]} {
     expr {$total / [llength $pins]}
   }
 
+  # Parts of a set of pins: the longer side is halved at the median until
+  # each part fits the span (database units).
+  proc split_parts {iterms span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span || [llength $iterms] < 2} {
+      return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set keyed {}
+    foreach iterm $iterms {
+      lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_parts [lrange $sorted 0 [expr {$half - 1}]] $span] [split_parts [lrange $sorted $half end] $span]
+  }
+
   # Sinks by branch
   set clock_net [[$block findBTerm clk] getNet]
   set config_gate_cells {}
@@ -312,28 +337,6 @@ if {[info exists clock_trunk_cell]} {
   # part fits the span.
   if {[info exists clock_gate_span]} {
     set span [expr {round($clock_gate_span * [$block getDbUnitsPerMicron])}]
-    proc split_parts {iterms span} {
-      set xs {}
-      set ys {}
-      foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {max($width, $height) <= $span || [llength $iterms] < 2} {
-        return [list $iterms]
-      }
-      set axis [expr {$width >= $height ? 1 : 2}]
-      set keyed {}
-      foreach iterm $iterms {
-        lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
-      }
-      set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-      set half [expr {[llength $sorted] / 2}]
-      concat [split_parts [lrange $sorted 0 [expr {$half - 1}]] $span] [split_parts [lrange $sorted $half end] $span]
-    }
     set copies 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -407,6 +410,136 @@ if {[info exists clock_trunk_cell]} {
       -location [centroid $ready_iterms] -buffer_name clock_ready_root -net_name clock_ready_root]
     puts "output stage clock: [llength $ready_iterms] flops on a root of their own"
   }
+
+  # REGIONAL ROOTS
+  # The top's registers lie in the band, in the west strip and at both ends
+  # of the east strip, up to about 500 um from the center. One tree from a
+  # root at their centroid took 9 to 12 levels to reach them all, balanced
+  # to the farthest, and clocked every register about 160 ps after the
+  # slices' taps plus their insertion. The register root's sinks are
+  # grouped by squares of clock_region_span on the die, and each group gets
+  # a root of its own at its centroid. The roots are fed from the center by
+  # a tree of buffers that runs along x through the band and then along y,
+  # with a buffer every clock_trunk_step um of the way; feeds that share a
+  # stretch share its buffers. Each region's tree is built on its own, and
+  # the branch delays below bring each region's registers to the target
+  # separately.
+  set region_roots {}
+  set region_cells {}
+  if {[info exists clock_region_span]} {
+    set root_inst [sta::sta_to_db_inst $register_root]
+    set root_net [[$root_inst findITerm Y] getNet]
+    set squares [dict create]
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [centroid [list $iterm]] x y
+      dict lappend squares "[expr {int($x / $clock_region_span)}] [expr {int($y / $clock_region_span)}]" $iterm
+    }
+    # Feed points: a key is a point on the way from the center, rounded to
+    # 0.1 um; each holds the pins that it drives.
+    set feed_loads [dict create]
+    set feed_distance [dict create]
+    set index 0
+    foreach square [lsort [dict keys $squares]] {
+      set region [dict get $squares $square]
+      lassign [centroid $region] x y
+      set root [insert_buffer -buffer_cell $clock_branch_buffer -load_pins [lmap iterm $region {pin_of $iterm}] \
+        -location [list $x $y] -buffer_name clock_region_root_$index -net_name clock_region_root_$index]
+      lappend region_roots $root
+      lappend region_cells [sta::sta_to_db_inst $root]
+      set run_x [expr {abs($x - $center_x)}]
+      set length [expr {$run_x + abs($y - $center_y)}]
+      # The last stretch may run 30% past the step, rather than end in a
+      # buffer just short of the root.
+      set stages [expr {max(1, int(ceil(($length - 0.3 * $clock_trunk_step) / $clock_trunk_step)))}]
+      set load [get_pins [get_name $root]/A]
+      for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+        set distance [expr {$clock_trunk_step * $stage}]
+        if {$distance <= $run_x} {
+          set feed_x [expr {$center_x + ($x >= $center_x ? 1 : -1) * $distance}]
+          set feed_y $center_y
+        } else {
+          set feed_x $x
+          set feed_y [expr {$center_y + ($y >= $center_y ? 1 : -1) * ($distance - $run_x)}]
+        }
+        set key [format "%.1f %.1f" $feed_x $feed_y]
+        set known [dict exists $feed_loads $key]
+        dict lappend feed_loads $key $load
+        dict set feed_distance $key $distance
+        if {$known} {
+          set load {}
+          break
+        }
+        set load $key
+      }
+      puts [format "clock region %d: %d sinks around %.1f %.1f, %.1f um from the center in %d stages" \
+        $index [llength $region] $x $y $length $stages]
+      incr index
+    }
+    # Feed buffers from the farthest in, so that each one's loads are
+    # already in place; a load is a pin or the key of a farther feed point.
+    set feed_pins [dict create]
+    set order [lsort -real -decreasing -index 0 [lmap key [dict keys $feed_loads] {list [dict get $feed_distance $key] $key}]]
+    foreach pair $order {
+      set key [lindex $pair 1]
+      set pins {}
+      foreach load [dict get $feed_loads $key] {
+        if {[dict exists $feed_pins $load]} {
+          lappend pins [dict get $feed_pins $load]
+        } else {
+          lappend pins $load
+        }
+      }
+      set feed [insert_buffer -buffer_cell $clock_branch_buffer -load_pins $pins -location $key \
+        -buffer_name clock_region_feed -net_name clock_region_feed]
+      lappend region_cells [sta::sta_to_db_inst $feed]
+      dict set feed_pins $key [get_pins [get_name $feed]/A]
+    }
+    foreach cell $region_cells {
+      set net [[$cell findITerm Y] getNet]
+      $net setSigType CLOCK
+      if {[string match clock_region_feed* [$cell getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+      }
+    }
+    # The register root is taken out: the roots near the center hang on the
+    # branch itself, a buffer fewer on the way.
+    set branch_net [[$root_inst findITerm A] getNet]
+    set loads [lmap iterm [$root_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    odb::dbInst_destroy $root_inst
+    foreach load $loads {
+      $load disconnect
+      $load connect $branch_net
+    }
+    odb::dbNet_destroy $root_net
+    $branch_net setSigType CLOCK
+    set register_root ""
+    # The first feeds leave the branch for an inverter of their own at the
+    # center, beside the two that drive the split rows and on the same trunk
+    # stage: the branch drives the config gate root and the roots near the
+    # center, and the long feeds start one buffer earlier.
+    set trunk_net [[$center_north findITerm A] getNet]
+    set first_feeds {}
+    foreach iterm [$branch_net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_region_feed* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $trunk_net
+        lappend first_feeds $iterm
+      }
+    }
+    if {[llength $first_feeds]} {
+      set center_east [insert_inverter $clock_trunk_cell $first_feeds [list $center_x $center_y] clock_center_east]
+      lappend trunk_cells $center_east
+      assign_ndr -ndr clock_trunk -net [[[$center_east findITerm Y] getNet] getName]
+    }
+    puts "clock regions: [llength $region_roots] roots, [expr {[llength $region_cells] - [llength $region_roots]}] feed buffers"
+    global_connect
+    detailed_placement
+    set root_nets [lreplace $root_nets 0 0 {*}[lmap root $region_roots {get_nets -of_objects [get_pins [get_name $root]/Y]}]]
+  }
   set gated_nets {}
   if {[info exists ready_root]} {
     lappend gated_nets [get_nets -of_objects [get_pins [get_name $ready_root]/Y]]
@@ -445,6 +578,33 @@ if {[info exists clock_trunk_cell]} {
     set insertion [expr {$insertion + $value / 2.0}]
   }
   unset text
+
+  # The registers below a root: every pin on the clock nets beneath it that
+  # is not a buffer's, an inverter's or a clock gate's (instance names).
+  proc tree_sinks {inst} {
+    set names {}
+    set outputs [list [$inst findITerm Y]]
+    while {[llength $outputs]} {
+      set net [[lindex $outputs end] getNet]
+      set outputs [lrange $outputs 0 end-1]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB|ICG)} [[$load getMaster] getName]]} {
+          foreach name {Y GCLK} {
+            set output [$load findITerm $name]
+            if {$output ne "NULL" && $output ne ""} {
+              lappend outputs $output
+            }
+          }
+        } else {
+          lappend names [$load getName]
+        }
+      }
+    }
+    return $names
+  }
 
   proc add_pad {root} {
     global clock_delay_buffer
@@ -497,13 +657,44 @@ if {[info exists clock_trunk_cell]} {
   set tap_arrival [mean_arrival [lmap iterm $taps {pin_of $iterm}]]
   set target [expr {$tap_arrival + $insertion}]
   set pads {}
-  while {[mean_arrival $core_pins] < $target} {
-    set pad [add_pad $register_root]
-    if {[mean_arrival $core_pins] > $target} {
-      remove_pad $pad
-      break
+  if {[llength $region_roots]} {
+    set core_by_inst [dict create]
+    foreach pin $core_pins {
+      dict set core_by_inst [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
     }
-    lappend pads $pad
+    foreach root $region_roots {
+      set pins {}
+      foreach name [tree_sinks [sta::sta_to_db_inst $root]] {
+        if {[dict exists $core_by_inst $name]} {
+          lappend pins [dict get $core_by_inst $name]
+        }
+      }
+      if {![llength $pins]} {
+        error "[get_name $root] clocks none of the top's registers"
+      }
+      set region_pads 0
+      set before [mean_arrival $pins]
+      while {[mean_arrival $pins] < $target} {
+        set pad [add_pad $root]
+        if {[mean_arrival $pins] > $target} {
+          remove_pad $pad
+          break
+        }
+        lappend pads $pad
+        incr region_pads
+      }
+      puts [format "clock branch %s: %d registers at %.1f ps, %.1f ps after %d delay buffers" \
+        [get_name $root] [llength $pins] $before [mean_arrival $pins] $region_pads]
+    }
+  } else {
+    while {[mean_arrival $core_pins] < $target} {
+      set pad [add_pad $register_root]
+      if {[mean_arrival $core_pins] > $target} {
+        remove_pad $pad
+        break
+      }
+      lappend pads $pad
+    }
   }
   puts [format "clock branch: taps at %.1f ps, slice insertion %.1f ps, top registers at %.1f ps after %d delay buffers" \
     $tap_arrival $insertion [mean_arrival $core_pins] [llength $pads]]
@@ -528,7 +719,10 @@ if {[info exists clock_trunk_cell]} {
 
   # Repair must keep the trunk and the branch delays as built.
   set_dont_touch [get_nets [$clock_net getName]]
-  foreach cell [concat $trunk_cells $pads [lmap root [list $register_root $config_gate_root $branch] {sta::sta_to_db_inst $root}]] {
+  foreach cell [concat $trunk_cells $pads $region_cells [lmap root [list $register_root $config_gate_root $branch] {
+    if {$root eq ""} continue
+    sta::sta_to_db_inst $root
+  }]] {
     set_dont_touch [get_cells [$cell getName]]
     set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
   }

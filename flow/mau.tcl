@@ -67,6 +67,7 @@ set clock_cluster_size 32
 set clock_max_slew 50
 set clock_max_skew 40
 set clock_gate_span 100   ;# a clock gate whose registers spread wider gets copies, um
+set clock_region_span 150 ;# the top's register root is split into regions no wider, um
 set clock_trunk_cell INVx11_ASAP7_75t_L
 set clock_trunk_step 100    ;# longest trunk segment, um
 set clock_trunk_inset 3.0   ;# taps and splits stand this far into the band
