@@ -82,6 +82,7 @@ set scan_enable_root_loads 4
 set hold_margin 5
 set eco_hold_margin 10       ;# sign-off reads hold at FF a few ps worse than the flow
 set hold_buffer_percent 40
+set keep_port_buffers 1      ;# loads that repair hangs on an input port move behind its buffer
 set hold_cells HB*xp67_ASAP7_75t_*
 set slew_margin 20
 set cap_margin 20

@@ -82,6 +82,47 @@ unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells */$hold_cells]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# PORT BUFFERS KEPT
+# Repair may rebuild logic next to an input's buffer and hang a new gate on
+# the port's own net (s_axi_araddr[6] at the top in runs T5 and R12), which
+# sign-off's electrical check fails: every port that switches needs a
+# buffer of its own. Where the level asks for it, such loads move behind
+# the port's input buffer, which drives the same value. Clock ports keep
+# their trunk. The slice does not ask: its one such load after this stage
+# is gone after its routed repair, and its signed-off layout is kept.
+if {[info exists keep_port_buffers]} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set buffers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {![llength $others]} continue
+    if {![llength $buffers]} {
+      error "port [$bterm getName] drives [llength $others] gates and no buffer"
+    }
+    set output [[[lindex $buffers 0] findITerm Y] getNet]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    puts "port [$bterm getName]: [llength $others] loads moved behind [[lindex $buffers 0] getName]"
+  }
+  puts "port buffers: $moved loads moved"
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
