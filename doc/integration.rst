@@ -51,13 +51,14 @@ Clocks and resets
   stages of the pipe. Inside, a trunk of placed inverters runs up the west
   strip and along the band to one tap inverter beside each slice's clock
   pin, mid-way along the slice's band-side edge, and the top's own
-  registers hang on a tree below a branch at the trunk's centre. Flat
-  timing of runs R8 and R10 at SS measured 624.2 ps of insertion for
-  ``clk`` and 591.5 ps for the config clock, with 104.4 ps and 15.4 ps of
-  skew (run record R10). At FF the figures are 421.7 ps and 396.1 ps.
-  The current layout (run R11) reads 697.5 ps and 179.4 ps for ``clk`` at
-  SS, over the 650 ps and 120 ps that the chip tree is promised; that is
-  open (run record R11).
+  registers hang on regional roots fed from the trunk's centre
+  (Specification, section Clock tree). Flat timing of the current layout
+  (runs R11 and R12c) at SS measures 601.4 ps of insertion for ``clk`` and
+  558.3 ps for the config clock, with 120.4 ps and 12.7 ps of skew; the
+  ``clk`` skew is 0.4 ps over the 120 ps that the chip tree is promised,
+  between two of the top's own regions, and is open (flat timing record
+  R12c). At FF the insertions are 418.8 ps and 384.4 ps. Release 1.0 (runs
+  R8 and R10) measured 624.2 ps and 104.4 ps for ``clk`` at SS.
 * ``cfg_phase`` is driven by the pipe on ``clk``. It is 1 in the ``clk``
   cycle before each rising edge of the fabric's config clock, so it toggles
   at every ``clk`` edge. It arrives within 300 ps of the ``clk`` edge and

@@ -706,10 +706,17 @@ so the four taps are equally far from the pin. The slice's own tree takes
 about 260 to 300 ps from its pin to its registers at SS. It is built of
 BUFx12f and BUFx16f under a BUFx16f root, which stands in the row under
 the pin, at the south edge of the macro row. The top's
-registers, macros and clock gates hang on a tree of their own below a branch
-buffer at the trunk's centre. Delay buffers in front of its root bring the
-mean of the top's registers to the mean tap arrival plus the middle of the
-slice's insertion, so both levels see one mean arrival.
+registers, macros and clock gates are grouped by 150 um squares of the die,
+and each group has a root of its own at its centroid with a tree below it.
+The roots near the centre hang on a branch buffer at the trunk's centre;
+the others are fed by buffers every 100 um along the band and then along
+the strip, from a third inverter at the centre on the trunk's last stage,
+and feeds that share a stretch share their buffers. A clock gate whose
+registers spread over 100 um has a copy for each part of them. Delay
+buffers in front of each root bring the mean of its registers to the mean
+tap arrival plus the middle of the slice's insertion, so both levels see
+one mean arrival; the roots at the far ends of the east strip come later
+than that without delay buffers.
 
 The config clock gate is clocked from its own branch, ahead of the
 registers by the delay of the config tree behind it, and the config tree is
