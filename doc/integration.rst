@@ -114,11 +114,11 @@ Power
   east edges, and the bump rows on the die's height, 13.5 um from the south
   and north edges. Both rails have bumps in the outer rows; VDD takes the
   westmost pair in the southmost row.
-* With that pattern the top's run T5 measured 2.44% on VDD and 2.35% on
-  VSS at TT, over its 2.0% share, both worst at a clock buffer among the
-  output registers in the east strip (with the earlier pattern, T4 read
-  2.50% and 2.20%). Each slice's own drop was 0.375% (run S8). The map is
-  ``doc/images/ir_map.png``.
+* With that pattern the top's run T6 measured 2.78% on VDD and 2.52% on
+  VSS at TT, over its 2.0% share, both worst at hold buffers at the header
+  inputs in the west strip (T5, before R12's hold repair on ``in_header``,
+  read 2.44% and 2.35% at a clock buffer in the east strip). Each slice's
+  own drop was 0.375% (run S8). The map is ``doc/images/ir_map.png``.
 * Macro powers in the block's analysis are estimates (3 mW per
   ``fakeram_256x128``, 5 mW per ``fakeram7_256x256``, 1 mW per
   ``fakeregfile_64x64``).

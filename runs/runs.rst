@@ -434,6 +434,46 @@ reports (cells, taps and macros).
      - clean; failed on its pending row only
      - 
      - :doc:`r11_v0_repair_and_top_tree`
+   * - R12a
+     - top
+     - regional clock roots, clock gate copies (sign-off's slack check)
+     - -10.5
+     - -0.13
+     - -11.7 at FF (1,069 endpoints)
+     - 
+     - 0
+     - 
+     - :doc:`r12_regional_clock_roots`
+   * - R12b
+     - top
+     - flow hold budgets raised (wrong sign; dropped), sign-off's slack check
+     - -37.7
+     - -0.99
+     - -25.2 at FF
+     - 
+     - 0
+     - 
+     - :doc:`r12_regional_clock_roots`
+   * - R12c
+     - top
+     - port buffers kept, flow hold budgets lowered (sign-off's slack check)
+     - -22.6
+     - -0.23
+     - -10.9 at FF (10 endpoints)
+     - 
+     - 0
+     - 
+     - :doc:`r12_regional_clock_roots`
+   * - T6
+     - top
+     - sign-off, whole (on R12c)
+     - -22.6
+     - -0.23
+     - -11.1 (out_ready, FF, scan shift)
+     - 
+     - clean (472 of 2,360 windows)
+     - 
+     - :doc:`r12_regional_clock_roots`
 
 Empty cells were not recorded for that run.
 
