@@ -14,43 +14,42 @@ FIFOs. There are 42 SRAM macros.
 ![Placed top (left) and slice (right)](doc/images/placed.png)
 
 The picture is made by `make readme-picture` from the placed databases of
-run R11. The top's static IR drop map, from the IR
-check of run T5, is `doc/images/ir_map.png` (`make ir-picture`).
+runs R11 and R12, which share one placement. The top's static IR drop map,
+from the IR check of run T6, is `doc/images/ir_map.png` (`make ir-picture`).
 
 ## Status
 
 The slice `mau_slice` is **signed off**: SIGNOFF PASS in its whole run S8,
-and again under the release bars, on the layout of run R11. The top `mau`
-is **not signed off** (run T5, below). Release 1.0 is commit `475bedf`
-(tag `v1.0`, `runs/release_1_0.rst`); main has moved on since.
+and again under the release bars, on the layout of run R11, which R12
+leaves unchanged. The top `mau` is **not signed off** (run T6, below).
+Release 1.0 is commit `475bedf` (tag `v1.0`, `runs/release_1_0.rst`); main
+has moved on since.
 
 - `mau_slice`: SIGNOFF PASS (run S8), 28 checks passed; with `--release`,
-  SIGNOFF PASS with 29, the record check among them. The drc rule
-  V0.M1.AUX.3, open since S5, is closed by a repair stage after the routed
-  repair that lists the cells' V0 cuts the router's M1 closed in (three in
-  the slice) and routes their nets again (`runs/r11_v0_repair_and_top_tree.rst`).
-- `mau`: SIGNOFF FAIL (run T5, on R11 with copies of the top's clock
-  gates, which were then taken back; the landed top, without them, has
-  not had a whole sign-off run). 24 checks pass. Open: setup -99.3 ps and
-  IR drop 2.44% VDD / 2.35% VSS. Failed: electrical, where a repair left
-  one AXI input (`s_axi_araddr[6]`) driving logic without a buffer in that
-  layout; and drc and levels, each only on a pending row that the slice's
-  repair made stale (the top's drc found no violation, and the slice's
-  run is PASS); both rows are removed.
-- The project's own checks on R11: floorplan, flow checks, SLVT share,
-  scan shift and the four-state reset run pass; flat timing fails on the
-  top's clock tree (insertion, skew, setup between the levels at SS, and
-  hold from top to slice at FF), which release 1.0 met.
+  SIGNOFF PASS with 29, the record check among them.
+- `mau`: SIGNOFF FAIL (run T6, on R12c), 26 checks passed. Failed: clocks, on
+  port skew (61.9 ps at SS against 35.45 ps), which the regional tree
+  brought in. Open, each under its pending row: setup -22.6 ps on 37
+  endpoints (T5: -99.3 ps on 1,289), output setup -2.8 ps, hold on
+  `out_ready` (-10.9 ps at FF, -11.1 ps in scan shift), and IR drop 2.78%
+  on VDD and 2.52% on VSS. The electrical check now passes.
+- The project's own checks on R12c: flat timing at FF passes in the
+  function; at SS it fails `clk` skew by 0.4 ps (120.4 ps) and setup from
+  slice to top (-7.53 ps, slice 0's key select into the top's key
+  register), with insertion 601.4 ps and setup from top to slice +1.28 ps;
+  in scan shift it fails the same skew and hold from top to slice at FF
+  (-7.58 ps) (`runs/flat_timing_r12.rst`). The floorplan and flow
+  checks, equivalence, scan shift and the four-state reset run passed in a
+  CI dry run of commit `2c7751a` (9 of 9 steps, about 49 minutes), and the
+  SLVT share is 20.4% at the top (`make check-final`).
 
-The top regressed from R10 to R11. Rebuilt on the repaired slice, whose
-timing views changed only on 14 rerouted nets, the top placed differently
-and its register tree came out 67 to 85 ps longer (R10: 292.7 to 319.7
-ps below its root; R11 as landed: 359.9 to 404.2 ps; 337.6 to 376.4 ps
-with copies of its widely spread clock gates, which the equivalence step
-could not pair and which were taken back). Its registers are clocked 139
-to 160 ps after the slices', which costs every port path of the top and
-the crossings between the levels. The cause of the longer tree is open. Every
-miss is listed in `signoff/pending` with its figure and cause.
+Run R12 rebuilt the top's clock: its registers hang on regional roots
+instead of one tree over the die, which clocked them 160 ps after the
+slices in R11, and the copies of its widely spread clock gates are back,
+now merged by the equivalence step before its proof. The top's sign-off
+setup went from -99.3 ps on 1,289 endpoints (T5) to -22.6 ps on 37 (T6), and flat
+`clk` insertion from 697.5 ps to 601.4 ps (`runs/r12_regional_clock_roots.rst`).
+Every miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit `8901bc3` with the outline of the
 specification (section Trial layout); the changes since then each come from
@@ -59,34 +58,33 @@ its frozen outline, 392.47 x 588.60 um (231,009 um2). The slice, sized by
 the flow at 63% utilization, is now 172.96 x 198.72 um (34,371 um2), within
 its frozen area of 34,745 um2.
 
-Figures are from the layouts of run R11 and the runs named in each row
-(`runs/runs.rst`). The slice's are those of commit `c6cf3fc`. The top's
-sign-off figures (T5) and the rows marked so are from the top with copies
-of its clock gates (commit `6b703e7`); the flat setup, insertion and skew
-at SS are from the top without them, as commit `c6cf3fc` builds it.
+Figures are from the layouts of runs R11 (slice) and R12c (top) and the
+runs named in each row (`runs/runs.rst`). The slice's are those of commit
+`c6cf3fc`, which the later commits leave unchanged; the top's are from
+commit `2c7751a`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV | 709 ps | slice +10.3 ps; top -99.3 ps (1,289 of 25,719 endpoints, T5) | S8, T5 |
-| Hold at SS, TT and FF | 0 ps | slice +5.5 ps, top +5.9 ps | S8, T5 |
-| Flat timing between the levels, setup at SS | met | top to slice -33.11 ps; slice to top -64.65 ps | flat timing of R11 |
-| Flat timing between the levels, hold at FF | met | top to slice -12.17 ps; slice to top +34.72 ps (with the gate copies; not run without) | flat timing of R11 |
-| Flat timing in scan shift | met | not run on R11 (R10: setup met, hold at FF +13.60 ps, +27.68 ps) | flat timing of R10 |
-| Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 697.5 ps clk at SS (633.6 ps cfg_clk with the gate copies) | flat timing of R11 |
-| Clock skew, flat | 120 ps | 179.4 ps clk (14.3 ps cfg_clk with the gate copies) | flat timing of R11 |
-| Port skew at the port registers | sign-off bar | slice met; top met (T5) | S8, T5 |
-| Router violations | 0 | slice 0, top 0 | R11 |
-| DRC | no class beyond a stock block's | slice clean; top clean (T5, 472 of 2,360 windows) | S8, T5 |
-| LVS | clean | slice clean, top clean | S8, T5 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.44% VDD, 2.35% VSS (T5) | S8, T5 |
-| Power (workload, TT) | | slice 53.8 mW, top 302.6 mW (T5) with the four slices | S8, T5 |
+| Core clock, setup at SS with OCV | 709 ps | slice +10.3 ps; top -22.6 ps (37 of 25,719 endpoints); output setup -2.8 ps (7 of 2,111) | S8, T6 |
+| Hold at SS, TT and FF | 0 ps | slice +5.5 ps; top -10.9 ps at FF and -3.5 ps at TT on `out_ready` (-11.1 ps in scan shift at FF) | S8, T6 |
+| Flat timing between the levels, setup at SS | met | top to slice +1.28 ps; slice to top -7.53 ps | flat timing of R12c |
+| Flat timing between the levels, hold at FF | met | top to slice +16.83 ps; slice to top +43.10 ps | flat timing of R12c |
+| Flat timing in scan shift | met | setup met; hold at FF top to slice -7.58 ps, slice to top +43.10 ps | flat timing of R12c |
+| Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 601.4 ps clk, 558.3 ps cfg_clk at SS | flat timing of R12c |
+| Clock skew, flat | 120 ps | 120.4 ps clk, 12.7 ps cfg_clk at SS | flat timing of R12c |
+| Port skew at the port registers | sign-off bar | slice met; top 61.9 ps at SS against 35.45 ps (T6; T5: 26.7 ps) | S8, T6 |
+| Router violations | 0 | slice 0, top 0 | R11, R12c |
+| DRC | no class beyond a stock block's | slice clean; top clean (T6, 472 of 2,360 windows) | S8, T6 |
+| LVS | clean | slice clean, top clean (T6) | S8, T6 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.78% VDD, 2.52% VSS (T6) | S8, T6 |
+| Power (workload, TT) | | slice 53.8 mW, top 307.3 mW (T6) with the four slices | S8, T6 |
 | Throughput, sustained workload | at least 850 headers per 1,000 cycles | 892 | testbench `workload`, RTL and netlists |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back` |
 | Latency without collisions | at most 14 cycles | 14 | testbench `workload` |
-| Coverage | 90% lines and branches | 100% of lines and branches | S8, T5 |
-| Mutants | sign-off bars | slice 100%; top passes | S8, T5 |
+| Coverage | 90% lines and branches | 100% of lines and branches | S8, T6 |
+| Mutants | sign-off bars | slice 100%; top passes | S8, T6 |
 | Slice cells | about 70,000 | 46,885 synthesized, 72,608 placed | S8 |
-| SLVT share | at most 25% a level | slice 18.4%, top 18.6% of cells (with the gate copies) | `make check-final`, R11 |
+| SLVT share | at most 25% a level | slice 18.4%, top 20.4% of cells | `make check-final`, R12c |
 | Slice utilization | 63% | 64.4% placed (within 2 points) | floorplan check, release 1.0 |
 | Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | floorplan check, release 1.0 |
 | Channels between slices | at most 12 um | 11.98 um | floorplan check, release 1.0 |
@@ -118,9 +116,19 @@ Closed:
 - The slice: SIGNOFF PASS in its whole run S8 and under the release bars,
   after the V0 enclosure repair closed its last drc rule
   (`runs/r11_v0_repair_and_top_tree.rst`).
-- Flat timing between the levels in both modes at SS and FF, with clock
-  insertion and skew, on R10 (`runs/flat_timing_r10.rst`); lost again in
-  R11 (see Open).
+- The top's register tree (R12): regional roots fed from the trunk's
+  centre replace one tree over the die. Flat `clk` insertion 601.4 ps
+  (R11: 697.5 ps), setup from top to slice +1.28 ps (-33.11 ps), hold at
+  FF met both ways (`runs/r12_regional_clock_roots.rst`).
+- The top's port setup: `in_header` into the slices, whose misses set T5's
+  -99.3 ps on 1,289 endpoints, meets at every corner, and so does its hold.
+- The top's electrical check: the routing stage keeps a buffer between
+  every input port and its logic (`s_axi_araddr[6]`, T5).
+- Equivalence of the top with copies of its clock gates: the equivalence
+  step merges each copy into its original after a structural check, and
+  proves the rest (`tools/README.rst`).
+- Layout stages rerun on the content of their inputs, not their dates
+  (`flow/layout.mk`).
 - Top setup from -176.3 ps (R5) to -35.7 ps (R10), output setup, minimum
   period, SLVT share (26.2% to 16.6%) of the top, on R10; setup of the
   slice.
@@ -128,35 +136,38 @@ Closed:
 
 Open (each miss is in `signoff/pending` with its figure):
 
-- The top's register tree (R11, as landed): 359.9 to 404.2 ps below its
-  root, 67 to 85 ps longer than R10's after the top was rebuilt on the
-  repaired slice. It clocks the top's registers 160 ps after the slices'
-  and gives flat `clk` insertion 697.5 ps (650) and skew 179.4 ps (120),
-  and setup from top to slice -33.11 ps and slice to top -64.65 ps at SS;
-  with the gate copies, hold from top to slice read -12.17 ps at FF. The
-  cause was not found (run record R11).
-- Setup of the top at SS in its own sign-off, -99.3 ps in T5 (R10:
-  -35.7 ps): `in_header` into the slices and `out_ready` into the output
-  stage, whose port budgets count from the mean of the top's late
-  registers.
-- Static IR drop of the top, 2.44% on VDD and 2.35% on VSS against 2.0%
-  (T5), both worst at a clock leaf buffer in the east strip; bumps of both
-  rails in every row removed T4's gap at the north edge.
-- The electrical check of T5: `s_axi_araddr[6]` drove a repair's gate
-  without a buffer in that layout; the landed layout has a buffer there,
-  but no whole run has read it.
-- Equivalence of a top with copied clock gates: the equivalence step ended
-  inconclusive, so the copies were taken back.
-- Release checks not run: `signoff run --release` at the top; flat timing
-  in scan shift on R11.
+- Setup of the top at SS in its own sign-off, -22.6 ps on 37 endpoints
+  (T6): slice 0's key select output into the top's key register at the
+  band's west end. Flat timing reads the same path at -7.53 ps, with the
+  top's register clocked at its early arrival 130.7 ps before slice 0's at
+  its late one, since their clock paths part at the trunk's last stage.
+  The tree stage pads the regions by estimates that ran 16 to 40 ps high.
+- Flat `clk` skew 120.4 ps against 120 ps, between two of the top's own
+  regions (the output stage's ready flops and the east strip's south end),
+  and flat hold from top to slice in scan shift at FF, -7.58 ps.
+- Port skew of the top, 61.9 ps at SS against 35.45 ps (T6, new): the head
+  registers that drive `out_header` sit in the east strip's regions (560
+  to 602 ps), the other port registers in the band's and the ready flops'
+  regions (481 to 551 ps).
+- The output stage's ready flops: output setup -2.8 ps on 7 endpoints into
+  `out_header`, and hold on `out_ready` -10.9 ps at FF and -3.5 ps at TT
+  (-11.1 ps and -1.3 ps in scan shift); they take `out_ready` and drive
+  the header mux, so their clock sits between two port budgets.
+- Static IR drop of the top, 2.78% on VDD and 2.52% on VSS against 2.0%
+  (T6), both worst at hold buffers at the header inputs in the west strip
+  (T5: 2.44% and 2.35% at a clock buffer in the east strip).
+- Release checks not run: `signoff run --release` at the top (one top run
+  takes over two hours and most of the memory; T6 was the run of this
+  layout).
 - Known weaknesses: two surviving mutants found earlier (a counter's bit
   23; the dispatch queue's launch records, which any 8-cycle reset empties);
   the RTL's assertions fire on random start states before reset; 22 bits of
   the first hash register are compared by random simulation in the RTL
-  comparison, not proved; the flow's slack reads a few ps from sign-off's;
-  the top's register tree depends on the slice's timing views through the
-  top's placement, so that a small change in the slice moves it by tens
-  of ps.
+  comparison, not proved; the flow's slack reads a few ps from sign-off's,
+  and tens of ps at the ports, since the flow and sign-off pick different
+  reference registers for the port budgets; the equivalence step proves the
+  top with its clock gate copies merged, so a copy's own latch state at
+  power-up is not compared; the region pads rest on placement estimates.
 
 ## Use
 
