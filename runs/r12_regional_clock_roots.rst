@@ -282,9 +282,9 @@ strip (``doc/images/ir_map.png``). The top has about 2,300 more hold
 buffers than R11, from the hold repair on ``in_header`` into slices 0 and
 2.
 
-Not run: ``signoff run --release`` at the top (T6 was the one top run that
-this session's time allowed); the slice's sign-off was not repeated, since
-its layout is unchanged.
+Not run: ``signoff run --release`` at the top (a top run takes over two
+hours, and T6 was the one run of this layout); the slice's sign-off was
+not repeated, since its layout is unchanged.
 
 Open after R12: the key select crossing (setup), the port skew of the
 east strip's head registers, the ready flops between ``out_ready`` and
