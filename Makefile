@@ -92,11 +92,15 @@ early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 	signoff run signoff/mau.toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau.early
 
 # SIGN-OFF
-# Every level rebuilt to GDS, the sign-off command on the slice and on the
-# top, and the project's own checks. Each runs even when another fails, and
-# the target fails if any did. With make -j3 the three run side by side; the
-# top's levels check reads the slice's report at the end of its run, which
-# the slice's shorter run has written by then.
+# Every level rebuilt to GDS, the sign-off command on the slice and then on
+# the top, and the project's own checks. Each runs even when another fails,
+# and the target fails if any did. The top's run reads the slice's finished
+# run: its power counts each slice with the power of the slice's own run,
+# and its levels check needs that run's verdict. Run side by side from an
+# empty build (release 1.1), the top's power check found no slice run and
+# gave 92.2 mW instead of 307.3 mW, and its levels check failed. So the
+# two runs go one after the other; with make -j2 the own checks run beside
+# them.
 SIGNOFF_RUNS := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan flow-check check-final flat-timing flat-timing-shift scan-shift reset-x
 
@@ -104,9 +108,15 @@ OWN_CHECKS := check-floorplan flow-check check-final flat-timing flat-timing-shi
 # (JOBS_mau_slice=N, JOBS_mau=N)
 signoff_cores = $(if $(JOBS_$(1)),-j $(JOBS_$(1)))
 
-.PHONY: signoff signoff-mau_slice signoff-mau own-checks bumps
+.PHONY: signoff signoff-levels signoff-mau_slice signoff-mau own-checks bumps
 signoff: final abstract-top
-	$(MAKE) --no-print-directory -k signoff-mau_slice signoff-mau own-checks
+	$(MAKE) --no-print-directory -k signoff-levels own-checks
+
+signoff-levels:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-mau_slice || status=1; \
+	$(MAKE) --no-print-directory signoff-mau || status=1; \
+	exit $$status
 
 signoff-mau_slice signoff-mau: signoff-%:
 	signoff run signoff/$*.toml $(call signoff_cores,$*) --out $(SIGNOFF_RUNS)/$*
