@@ -474,6 +474,76 @@ reports (cells, taps and macros).
      - clean (472 of 2,360 windows)
      - 
      - :doc:`r12_regional_clock_roots`
+   * - S9
+     - slice
+     - sign-off, whole, release 1.1 from a clean checkout (SIGNOFF PASS)
+     - +10.3
+     - 0
+     - +5.5
+     - 
+     - clean
+     - 
+     - :doc:`release_1_1`
+   * - T7
+     - top
+     - sign-off, whole, release 1.1 from a clean checkout, beside S9 (levels and power spoilt)
+     - -22.6
+     - -0.23
+     - -11.1 (out_ready, FF, scan shift)
+     - 
+     - clean
+     - 
+     - :doc:`release_1_1`
+   * - S9r
+     - slice
+     - sign-off under the release bars, release 1.1
+     - +10.3
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - :doc:`release_1_1`
+   * - T7r
+     - top
+     - sign-off under the release bars, release 1.1
+     - -22.6
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - :doc:`release_1_1`
+   * - R13a
+     - top
+     - key registers clocked later, port margins in the flow and in synthesis (sign-off's slack check)
+     - -47.8
+     - -13.26
+     - -1.6 at FF (2 endpoints)
+     - 
+     - 
+     - 
+     - :doc:`r13_key_clock_and_port_margins`
+   * - R13b
+     - top
+     - as R13a, the output margin after the tree only (sign-off's slack check)
+     - -22.1
+     - -0.34
+     - -4.7 at FF (216 endpoints)
+     - 
+     - 
+     - 
+     - :doc:`r13_key_clock_and_port_margins`
+   * - R13c
+     - top
+     - as R13b, with 25 ps more setup uncertainty at the key registers in the flow (sign-off's slack check)
+     - -1.5
+     - -0.0015
+     - +1.4 (met)
+     - 
+     - 
+     - 
+     - :doc:`r13_key_clock_and_port_margins`
 
 Empty cells were not recorded for that run.
 

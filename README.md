@@ -20,28 +20,40 @@ from the IR check of run T6, is `doc/images/ir_map.png` (`make ir-picture`).
 ## Status
 
 The slice `mau_slice` is **signed off**: SIGNOFF PASS in its whole run S8,
-and again under the release bars, on the layout of run R11, which R12
-leaves unchanged. The top `mau` is **not signed off** (run T6, below).
-Release 1.0 is commit `475bedf` (tag `v1.0`, `runs/release_1_0.rst`); main
-has moved on since.
+again in S9 from a clean checkout of release 1.1, and under the release
+bars, on the layout of run R11. The top `mau` is **not signed off**
+(runs T6 and T7r, below). **Release 1.1** is commit `e6de317` (tag
+`v1.1`, `runs/release_1_1.rst`), with the layouts of R11 and R12c; release
+1.0 was commit `475bedf` (tag `v1.0`). Main has moved on since in records,
+documents and the order of `make signoff` only.
 
-- `mau_slice`: SIGNOFF PASS (run S8), 28 checks passed; with `--release`,
-  SIGNOFF PASS with 29, the record check among them.
+- `mau_slice`: SIGNOFF PASS (run S8; S9 from a clean checkout), 28 checks
+  passed; with `--release`, SIGNOFF PASS with 29 in release 1.1 (S9r), the lock and record checks among them.
 - `mau`: SIGNOFF FAIL (run T6, on R12c), 26 checks passed. Failed: clocks, on
   port skew (61.9 ps at SS against 35.45 ps), which the regional tree
   brought in. Open, each under its pending row: setup -22.6 ps on 37
   endpoints (T5: -99.3 ps on 1,289), output setup -2.8 ps, hold on
   `out_ready` (-10.9 ps at FF, -11.1 ps in scan shift), and IR drop 2.78%
-  on VDD and 2.52% on VSS. The electrical check now passes.
+  on VDD and 2.52% on VSS. Under the release bars (T7r, release 1.1): SIGNOFF FAIL, 27 passed, failed ir, slack and clocks on the same figures.
+- `make -j3 signoff` from a clean checkout ran the top beside the slice, so
+  the top's power check found no slice run (92.2 mW for 307.3 mW) and its
+  levels check failed (T7); `make signoff` now runs the top after the
+  slice, which was not run again from a clean checkout.
 - The project's own checks on R12c: flat timing at FF passes in the
   function; at SS it fails `clk` skew by 0.4 ps (120.4 ps) and setup from
   slice to top (-7.53 ps, slice 0's key select into the top's key
   register), with insertion 601.4 ps and setup from top to slice +1.28 ps;
   in scan shift it fails the same skew and hold from top to slice at FF
-  (-7.58 ps) (`runs/flat_timing_r12.rst`). The floorplan and flow
-  checks, equivalence, scan shift and the four-state reset run passed in a
-  CI dry run of commit `2c7751a` (9 of 9 steps, about 49 minutes), and the
-  SLVT share is 20.4% at the top (`make check-final`).
+  (-7.58 ps) (`runs/flat_timing_r12.rst`, and again in release 1.1). The
+  floorplan and flow checks, scan shift, the four-state reset run and the
+  final-layout check passed in release 1.1's clean checkout; the SLVT
+  share is 20.4% at the top.
+- Run R13 (`runs/r13_key_clock_and_port_margins.rst`) tried a later clock
+  for the top's key registers and more port margin in the flow. Its third
+  layout, R13c, brought sign-off's slack check to -1.5 ps setup and -1.3
+  ps output setup on one endpoint each, with hold met; it is recorded and
+  not yet in the flow on main, since a whole run and a CI run of it did not
+  fit beside the release runs. Port skew and IR drop are untouched by it.
 
 Run R12 rebuilt the top's clock: its registers hang on regional roots
 instead of one tree over the die, which clocked them 160 ps after the
@@ -85,9 +97,9 @@ commit `2c7751a`.
 | Mutants | sign-off bars | slice 100%; top passes | S8, T6 |
 | Slice cells | about 70,000 | 46,885 synthesized, 72,608 placed | S8 |
 | SLVT share | at most 25% a level | slice 18.4%, top 20.4% of cells | `make check-final`, R12c |
-| Slice utilization | 63% | 64.4% placed (within 2 points) | floorplan check, release 1.0 |
-| Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | floorplan check, release 1.0 |
-| Channels between slices | at most 12 um | 11.98 um | floorplan check, release 1.0 |
+| Slice utilization | 63% | 64.4% placed (within 2 points) | floorplan check, release 1.1 |
+| Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | floorplan check, release 1.1 |
+| Channels between slices | at most 12 um | 11.98 um | floorplan check, release 1.1 |
 
 The SRAM macros have typical views only, so every figure on a path through
 them, and the power and IR figures, are estimates.
@@ -132,7 +144,9 @@ Closed:
 - Top setup from -176.3 ps (R5) to -35.7 ps (R10), output setup, minimum
   period, SLVT share (26.2% to 16.6%) of the top, on R10; setup of the
   slice.
-- Release 1.0 from a clean checkout (`runs/release_1_0.rst`).
+- Release 1.0 from a clean checkout (`runs/release_1_0.rst`), and release
+  1.1 with `make signoff`, the release runs of both levels and `make
+  handoff` from a clean checkout (`runs/release_1_1.rst`).
 
 Open (each miss is in `signoff/pending` with its figure):
 
@@ -156,9 +170,7 @@ Open (each miss is in `signoff/pending` with its figure):
 - Static IR drop of the top, 2.78% on VDD and 2.52% on VSS against 2.0%
   (T6), both worst at hold buffers at the header inputs in the west strip
   (T5: 2.44% and 2.35% at a clock buffer in the east strip).
-- Release checks not run: `signoff run --release` at the top (one top run
-  takes over two hours and most of the memory; T6 was the run of this
-  layout).
+- The top under the release bars (T7r): SIGNOFF FAIL on the items above; the release was made with them open.
 - Known weaknesses: two surviving mutants found earlier (a counter's bit
   23; the dispatch queue's launch records, which any 8-cycle reset empties);
   the RTL's assertions fire on random start states before reset; 22 bits of
@@ -185,7 +197,8 @@ steps.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
 the slice and on the top, and the project's own checks; it runs outside
-CI. `make -j3 signoff` runs the three side by side, and `JOBS_mau_slice=N`
+CI. The top's run follows the slice's, whose power and verdict it reads;
+`make -j2 signoff` runs the own checks beside them, and `JOBS_mau_slice=N`
 and `JOBS_mau=N` give each sign-off run its cores. Other targets: `make synth`, `make layout`, `make route`, `make final`,
 `make abstract-slice`, `make abstract-top`, `make handoff`, `make check-final`,
 `make flat-timing`, `make flat-timing-shift`, `make bumps`, `make pictures`,
