@@ -715,6 +715,69 @@ if {[info exists clock_trunk_cell]} {
   }
   puts [format "config clock gate: config sinks at %.1f ps after %d delay buffers, gate clocked at %.1f ps" \
     [mean_arrival $config_pins] $config_gate_pads [mean_arrival [lmap iterm $config_gate_pins {pin_of $iterm}]]]
+
+  # LATE CLOCK GATES
+  # A clock gate named in clock_late_gates, with a delay in ps, has its
+  # registers clocked that much after its region's: delay buffers go in
+  # front of its clock pin until the mean of its registers has moved by the
+  # delay, as far as whole buffers reach. It serves registers that capture
+  # from far away and launch only into short paths of their own.
+  if {[info exists clock_late_gates]} {
+    foreach {pattern delay} $clock_late_gates {
+      set gates {}
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+          lappend gates $inst
+        }
+      }
+      if {![llength $gates]} {
+        error "clock_late_gates: no clock gate matches $pattern"
+      }
+      foreach gate $gates {
+        set names {}
+        set outputs [list [$gate findITerm GCLK]]
+        while {[llength $outputs]} {
+          set net [[lindex $outputs end] getNet]
+          set outputs [lrange $outputs 0 end-1]
+          if {$net eq "NULL"} continue
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+              lappend outputs [$load findITerm Y]
+            } else {
+              lappend names [$load getName]
+            }
+          }
+        }
+        set pins [lmap pin $core_pins {
+          if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] ni $names} continue
+          set pin
+        }]
+        if {![llength $pins]} {
+          error "clock_late_gates: [$gate getName] clocks none of the top's registers"
+        }
+        set before [mean_arrival $pins]
+        set gate_pin [get_pins [$gate getName]/CLK]
+        set late_pads 0
+        while {[mean_arrival $pins] < $before + $delay} {
+          set pad [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $gate_pin] \
+            -location [centroid [list [$gate findITerm CLK]]] \
+            -buffer_name [$gate getName]_late -net_name [$gate getName]_late]
+          estimate_parasitics -placement
+          set pad [sta::sta_to_db_inst $pad]
+          if {[mean_arrival $pins] > $before + $delay} {
+            remove_pad $pad
+            break
+          }
+          lappend pads $pad
+          incr late_pads
+        }
+        puts [format "late clock gate %s: %d registers from %.1f ps to %.1f ps after %d delay buffers" \
+          [$gate getName] [llength $pins] $before [mean_arrival $pins] $late_pads]
+      }
+    }
+  }
   detailed_placement
 
   # Repair must keep the trunk and the branch delays as built.

@@ -74,6 +74,7 @@ set clock_trunk_inset 3.0   ;# taps and splits stand this far into the band
 set clock_trunk_layers M6-M7  ;# where the router takes the long clock wires
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_late_gates {u_lookup.u_key_gate.u_icg 40} ;# key registers: capture from the slices, launch into short paths
 set memory_macros [list $bank_macro $context_macro]
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_loads 24
