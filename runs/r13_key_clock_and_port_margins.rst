@@ -178,12 +178,42 @@ Summary
      - met (+1.4 ps)
      - R12c's
 
-Next
-----
+R13c in the flow: whole run T8
+------------------------------
 
 R13c's three changes (``clock_late_gates`` in the tree stage, the flow's
 ``out_ready`` hold and ``out_header`` margin after the tree, and the key
-registers' uncertainty after the tree) are the next layout of the top.
-Landing them needs a whole sign-off run for its figures and pending rows,
-and a CI run; neither fitted beside the release runs. The port skew and
-the IR drop are untouched by R13.
+registers' uncertainty after the tree) are now in the flow on ``main``.
+Rebuilt there with the flow's default of 8 threads (R13c was laid out with
+4), the top's final netlist and DEF came out byte for byte those of R13c;
+the slice's tree stage reran on the changed script and gave the same
+database, so nothing after it reran.
+
+T8 is the top's whole sign-off run on it (``signoff run signoff/mau.toml
+-j 8 --record``, 1 hour 56 minutes, after the slice's run S9). It is the
+top's first whole run with every failing item on the pending list:
+
+.. code-block:: text
+
+   OPEN  slack        34 of 36 items passed, 2650 s
+         fail setup/func/SS: -0.001517 ns (at least 0), in_header[528] to u_slice1/hdr_in_data[16]; 1 of 25719 endpoints miss, by 0.001517 ns in all
+         fail output_setup/func/SS: -0.001342 ns (at least 0), u_out_stage.ready_select[56]$_DFF_P_/QN to out_header[1795]; 1 of 2111 endpoints miss, by 0.001342 ns in all
+   OPEN  clocks       10 of 13 items passed, 6295 s
+         fail port_skew/func/SS/clk: 0.059127 ns (at most 0.03545), u_out_stage.g_head[2].data1[411]$_DFF_P_/CLK at 0.4556, mean 0.5147; 2195 of 4219 port registers over
+         fail port_skew/func/TT/clk: 0.043591 ns (at most 0.03545), u_out_stage.g_head[0].data1[149]$_DFF_P_/CLK at 0.4535, mean 0.4099; 699 of 4219 port registers over
+         fail port_skew/func/FF/clk: 0.037984 ns (at most 0.03545), u_out_stage.g_head[0].data1[149]$_DFF_P_/CLK at 0.3903, mean 0.3523; 147 of 4219 port registers over
+   OPEN  ir           0 of 2 items passed, 6557 s
+         fail drop/VDD: 2.7611 % (at most 2), 19.3 mV at hold54692 (16.011, 51.57)
+         fail drop/VSS: 2.6683 % (at most 2), 18.7 mV at hold26966 (15.768, 527.58)
+   SIGNOFF OPEN mau (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is met at every corner in both modes (worst +1.35 ps at FF,
+``in_header`` into slice 2). Power is 306.5 mW with the four slices (T6:
+307.3 mW). The pending rows now carry T8's figures, and the rows of the
+flow's own checks carry R13c's (route setup -64.4 ps and final setup -36.8
+ps, both on ``out_ready`` into the ready flops against the layout tool's
+SS reference; hold met after routing and after fill). SLVT share of the top
+18.5% (``make check-final``).
+
+The port skew and the IR drop are untouched by R13; run R14
+(:doc:`r14_east_strip_clock`) works on the first.

@@ -544,6 +544,56 @@ reports (cells, taps and macros).
      - 
      - 
      - :doc:`r13_key_clock_and_port_margins`
+   * - T8
+     - top
+     - sign-off, whole, on R13c in the flow (SIGNOFF OPEN: ir, slack, clocks)
+     - -1.5
+     - -0.0015
+     - +1.4 (met)
+     - 
+     - clean
+     - 
+     - :doc:`r13_key_clock_and_port_margins`
+   * - R14b
+     - top
+     - one inverter for the long east feed, regions' trees with a 140 um cluster diameter (sign-off's slack check)
+     - -103.1
+     - -102.3
+     - -4.6 at FF (2 endpoints)
+     - 
+     - 
+     - 
+     - :doc:`r14_east_strip_clock`
+   * - R14c
+     - top
+     - as R14b, the top's registers padded 20 ps after the target; port skew 21.2 ps (sign-off's slack and clocks checks)
+     - -65.5
+     - -53.93
+     - -1.3 at FF (1 endpoint)
+     - 
+     - 
+     - 
+     - :doc:`r14_east_strip_clock`
+   * - R14d
+     - top
+     - as R14c, the repairs time each corner in a mode of its own with its own port reference, no hold asks (sign-off's slack check)
+     - -62.1
+     - -16.04
+     - met
+     - 
+     - 
+     - 
+     - :doc:`r14_east_strip_clock`
+   * - R14e
+     - top
+     - as R14d, in_header asked for 40 ps more setup in the flow after the tree (sign-off's slack check)
+     - -31.1
+     - -1.397
+     - met
+     - 
+     - 
+     - 
+     - :doc:`r14_east_strip_clock`
 
 Empty cells were not recorded for that run.
 

@@ -5,19 +5,19 @@ mau,bench_headers_per_kcycle,892
 mau,bench_latency_cycles,14
 mau,bench_workload_end_ns,14679
 mau,bench_workload_start_ns,9888
-mau,cell_area_um2,9240.75
+mau,cell_area_um2,9261.35
 mau,core_area_um2,228895
 mau,die_area_um2,231009
 mau,excepted_endpoints,1478
 mau,exceptions,8
-mau,hold_slack_ns,-0.01111
+mau,hold_slack_ns,0.001351
 mau,max_delays_ns,2.709
 mau,period_ns,0.709
-mau,power_mw,307.288
-mau,setup_slack_ns,-0.022582
+mau,power_mw,306.488
+mau,setup_slack_ns,-0.001517
 mau,synth_cells,22029
 mau,timed_endpoints,55654
-mau,wire_length_um,1.67794e+06
+mau,wire_length_um,1.67806e+06
 mau_slice,bench_back_to_back_headers_per_kcycle,1000
 mau_slice,bench_cycles,22813
 mau_slice,bench_headers_per_kcycle,892

@@ -14,46 +14,49 @@ FIFOs. There are 42 SRAM macros.
 ![Placed top (left) and slice (right)](doc/images/placed.png)
 
 The picture is made by `make readme-picture` from the placed databases of
-runs R11 and R12, which share one placement. The top's static IR drop map,
-from the IR check of run T6, is `doc/images/ir_map.png` (`make ir-picture`).
+runs R11 and R12, which share one placement with R13c. The top's static IR
+drop map, from the IR check of run T8, is `doc/images/ir_map.png` (`make
+ir-picture`).
 
 ## Status
 
 The slice `mau_slice` is **signed off**: SIGNOFF PASS in its whole run S8,
 again in S9 from a clean checkout of release 1.1, and under the release
-bars, on the layout of run R11. The top `mau` is **not signed off**
-(runs T6 and T7r, below). **Release 1.1** is commit `e6de317` (tag
-`v1.1`, `runs/release_1_1.rst`), with the layouts of R11 and R12c; release
-1.0 was commit `475bedf` (tag `v1.0`). Main has moved on since in records,
-documents and the order of `make signoff` only.
+bars, on the layout of run R11. The top `mau` is **not signed off**: its
+whole run T8, on layout R13c, ends SIGNOFF OPEN, with every failing item
+on the pending list. **Release 1.1** is commit `e6de317` (tag `v1.1`,
+`runs/release_1_1.rst`), with the layouts of R11 and R12c; release 1.0 was
+commit `475bedf` (tag `v1.0`). Main has moved on since with R13c's changes
+to the top's flow.
 
 - `mau_slice`: SIGNOFF PASS (run S8; S9 from a clean checkout), 28 checks
   passed; with `--release`, SIGNOFF PASS with 29 in release 1.1 (S9r), the lock and record checks among them.
-- `mau`: SIGNOFF FAIL (run T6, on R12c), 26 checks passed. Failed: clocks, on
-  port skew (61.9 ps at SS against 35.45 ps), which the regional tree
-  brought in. Open, each under its pending row: setup -22.6 ps on 37
-  endpoints (T5: -99.3 ps on 1,289), output setup -2.8 ps, hold on
-  `out_ready` (-10.9 ps at FF, -11.1 ps in scan shift), and IR drop 2.78%
-  on VDD and 2.52% on VSS. Under the release bars (T7r, release 1.1): SIGNOFF FAIL, 27 passed, failed ir, slack and clocks on the same figures.
+- `mau`: SIGNOFF OPEN (run T8, on R13c), 26 checks passed; open, each under
+  its pending row: setup -1.5 ps (1 of 25,719 endpoints, `in_header` into
+  slice 1), output setup -1.3 ps (1 of 2,111), port skew 59.1 ps at SS
+  against 35.45 ps, and IR drop 2.76% on VDD and 2.67% on VSS. Hold is met
+  at every corner in both modes. Release 1.1's top (R12c) was SIGNOFF FAIL
+  (T6, T7r).
 - `make -j3 signoff` from a clean checkout ran the top beside the slice, so
   the top's power check found no slice run (92.2 mW for 307.3 mW) and its
   levels check failed (T7); `make signoff` now runs the top after the
   slice, which was not run again from a clean checkout.
-- The project's own checks on R12c: flat timing at FF passes in the
-  function; at SS it fails `clk` skew by 0.4 ps (120.4 ps) and setup from
-  slice to top (-7.53 ps, slice 0's key select into the top's key
-  register), with insertion 601.4 ps and setup from top to slice +1.28 ps;
-  in scan shift it fails the same skew and hold from top to slice at FF
-  (-7.58 ps) (`runs/flat_timing_r12.rst`, and again in release 1.1). The
-  floorplan and flow checks, scan shift, the four-state reset run and the
-  final-layout check passed in release 1.1's clean checkout; the SLVT
-  share is 20.4% at the top.
-- Run R13 (`runs/r13_key_clock_and_port_margins.rst`) tried a later clock
-  for the top's key registers and more port margin in the flow. Its third
-  layout, R13c, brought sign-off's slack check to -1.5 ps setup and -1.3
-  ps output setup on one endpoint each, with hold met; it is recorded and
-  not yet in the flow on main, since a whole run and a CI run of it did not
-  fit beside the release runs. Port skew and IR drop are untouched by it.
+- The project's own checks on R13c: flat timing at FF passes in the
+  function; at SS it fails `clk` skew (121.9 ps) and setup from top to
+  slice (-16.29 ps, `in_header` into slice 2), with insertion 605.8 ps and
+  setup from slice to top +12.17 ps (`runs/flat_timing_r12.rst` has R12c's).
+  In scan shift it fails the same skew and hold from top to slice at FF
+  (-8.38 ps, `in_header` into slice 2). The final-layout check passes (SLVT
+  share 18.5% at the top); the floorplan and flow checks, scan shift and
+  the four-state reset run passed in a CI run from a clean clone of the
+  flow's commit.
+- Run R13 (`runs/r13_key_clock_and_port_margins.rst`) clocked the top's
+  key registers later and gave the flow port margins after the tree; its
+  third layout, R13c, is the flow on main. Run R14
+  (`runs/r14_east_strip_clock.rst`) closed the port skew (21.2 ps at SS,
+  TT and FF in R14c) with a faster feed and flatter trees for the east
+  strip, but each of its layouts misses setup on `in_header` by 60 to 100
+  ps, so none is in the flow yet.
 
 Run R12 rebuilt the top's clock: its registers hang on regional roots
 instead of one tree over the die, which clocked them 160 ps after the
@@ -70,33 +73,33 @@ its frozen outline, 392.47 x 588.60 um (231,009 um2). The slice, sized by
 the flow at 63% utilization, is now 172.96 x 198.72 um (34,371 um2), within
 its frozen area of 34,745 um2.
 
-Figures are from the layouts of runs R11 (slice) and R12c (top) and the
+Figures are from the layouts of runs R11 (slice) and R13c (top) and the
 runs named in each row (`runs/runs.rst`). The slice's are those of commit
 `c6cf3fc`, which the later commits leave unchanged; the top's are from
-commit `2c7751a`.
+commit `2cab916`, whose flow the later commits leave unchanged.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV | 709 ps | slice +10.3 ps; top -22.6 ps (37 of 25,719 endpoints); output setup -2.8 ps (7 of 2,111) | S8, T6 |
-| Hold at SS, TT and FF | 0 ps | slice +5.5 ps; top -10.9 ps at FF and -3.5 ps at TT on `out_ready` (-11.1 ps in scan shift at FF) | S8, T6 |
-| Flat timing between the levels, setup at SS | met | top to slice +1.28 ps; slice to top -7.53 ps | flat timing of R12c |
-| Flat timing between the levels, hold at FF | met | top to slice +16.83 ps; slice to top +43.10 ps | flat timing of R12c |
-| Flat timing in scan shift | met | setup met; hold at FF top to slice -7.58 ps, slice to top +43.10 ps | flat timing of R12c |
-| Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 601.4 ps clk, 558.3 ps cfg_clk at SS | flat timing of R12c |
-| Clock skew, flat | 120 ps | 120.4 ps clk, 12.7 ps cfg_clk at SS | flat timing of R12c |
-| Port skew at the port registers | sign-off bar | slice met; top 61.9 ps at SS against 35.45 ps (T6; T5: 26.7 ps) | S8, T6 |
-| Router violations | 0 | slice 0, top 0 | R11, R12c |
-| DRC | no class beyond a stock block's | slice clean; top clean (T6, 472 of 2,360 windows) | S8, T6 |
-| LVS | clean | slice clean, top clean (T6) | S8, T6 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.78% VDD, 2.52% VSS (T6) | S8, T6 |
-| Power (workload, TT) | | slice 53.8 mW, top 307.3 mW (T6) with the four slices | S8, T6 |
+| Core clock, setup at SS with OCV | 709 ps | slice +10.3 ps; top -1.5 ps (1 of 25,719 endpoints); output setup -1.3 ps (1 of 2,111) | S8, T8 |
+| Hold at SS, TT and FF | 0 ps | slice +5.5 ps; top +1.35 ps at FF (+2.5 ps in scan shift) | S8, T8 |
+| Flat timing between the levels, setup at SS | met | top to slice -16.29 ps; slice to top +12.17 ps | flat timing of R13c |
+| Flat timing between the levels, hold at FF | met | top to slice +16.79 ps; slice to top +42.23 ps | flat timing of R13c |
+| Flat timing in scan shift | met | setup met; hold at FF top to slice -8.38 ps, slice to top +42.23 ps | flat timing of R13c |
+| Clock insertion, flat | 650 ps clk, 765 ps cfg_clk | 605.8 ps clk, 556.5 ps cfg_clk at SS | flat timing of R13c |
+| Clock skew, flat | 120 ps | 121.9 ps clk, 12.6 ps cfg_clk at SS | flat timing of R13c |
+| Port skew at the port registers | sign-off bar | slice met; top 59.1 ps at SS against 35.45 ps (T8; R14c, not in the flow: 21.2 ps) | S8, T8 |
+| Router violations | 0 | slice 0, top 0 | R11, R13c |
+| DRC | no class beyond a stock block's | slice clean; top clean (T8) | S8, T8 |
+| LVS | clean | slice clean, top clean (T8) | S8, T8 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.375%; top 2.76% VDD, 2.67% VSS (T8) | S8, T8 |
+| Power (workload, TT) | | slice 53.8 mW, top 306.5 mW (T8) with the four slices | S8, T8 |
 | Throughput, sustained workload | at least 850 headers per 1,000 cycles | 892 | testbench `workload`, RTL and netlists |
 | Throughput, no collisions | 1 header a cycle | 1,000 per 1,000 cycles | testbench `back_to_back` |
 | Latency without collisions | at most 14 cycles | 14 | testbench `workload` |
-| Coverage | 90% lines and branches | 100% of lines and branches | S8, T6 |
-| Mutants | sign-off bars | slice 100%; top passes | S8, T6 |
+| Coverage | 90% lines and branches | 100% of lines and branches | S8, T8 |
+| Mutants | sign-off bars | slice 100%; top 96.7% (29 of 30) | S8, T8 |
 | Slice cells | about 70,000 | 46,885 synthesized, 72,608 placed | S8 |
-| SLVT share | at most 25% a level | slice 18.4%, top 20.4% of cells | `make check-final`, R12c |
+| SLVT share | at most 25% a level | slice 18.4%, top 18.5% of cells | `make check-final`, R13c |
 | Slice utilization | 63% | 64.4% placed (within 2 points) | floorplan check, release 1.1 |
 | Outline | 1.5 times as tall as wide | 392.47 x 588.60 um | floorplan check, release 1.1 |
 | Channels between slices | at most 12 um | 11.98 um | floorplan check, release 1.1 |
@@ -150,34 +153,37 @@ Closed:
 
 Open (each miss is in `signoff/pending` with its figure):
 
-- Setup of the top at SS in its own sign-off, -22.6 ps on 37 endpoints
-  (T6): slice 0's key select output into the top's key register at the
-  band's west end. Flat timing reads the same path at -7.53 ps, with the
-  top's register clocked at its early arrival 130.7 ps before slice 0's at
-  its late one, since their clock paths part at the trunk's last stage.
-  The tree stage pads the regions by estimates that ran 16 to 40 ps high.
-- Flat `clk` skew 120.4 ps against 120 ps, between two of the top's own
-  regions (the output stage's ready flops and the east strip's south end),
-  and flat hold from top to slice in scan shift at FF, -7.58 ps.
-- Port skew of the top, 61.9 ps at SS against 35.45 ps (T6, new): the head
-  registers that drive `out_header` sit in the east strip's regions (560
-  to 602 ps), the other port registers in the band's and the ready flops'
-  regions (481 to 551 ps).
-- The output stage's ready flops: output setup -2.8 ps on 7 endpoints into
-  `out_header`, and hold on `out_ready` -10.9 ps at FF and -3.5 ps at TT
-  (-11.1 ps and -1.3 ps in scan shift); they take `out_ready` and drive
-  the header mux, so their clock sits between two port budgets.
-- Static IR drop of the top, 2.78% on VDD and 2.52% on VSS against 2.0%
-  (T6), both worst at hold buffers at the header inputs in the west strip
-  (T5: 2.44% and 2.35% at a clock buffer in the east strip).
-- The top under the release bars (T7r): SIGNOFF FAIL on the items above; the release was made with them open.
+- Setup of the top at SS in its own sign-off, -1.5 ps on one endpoint
+  (T8, `in_header` into slice 1; R12c: -22.6 ps on 37), and output setup
+  -1.3 ps on one endpoint (`ready_select` into `out_header`). The routed
+  repair stops at the flow's zero, and sign-off times the long `in_header`
+  wires to the far slices up to about 40 ps slower than the flow's
+  extraction (`runs/r14_east_strip_clock.rst`).
+- Flat timing of R13c at SS: `clk` skew 121.9 ps against 120 ps, between
+  the output stage's ready flops and the east strip's south end, and setup
+  from top to slice -16.29 ps (`in_header` into slice 2).
+- Port skew of the top, 59.1 ps at SS against 35.45 ps (T8): the head
+  registers in the east strip's regions arrive up to 53 ps after the mean,
+  the ready flops 45 ps before it. R14c brought it to 21.2 ps with a faster
+  feed and flatter trees for the east strip, but its layouts miss setup on
+  `in_header` by 60 to 100 ps: the port budgets count from the register
+  nearest the mean arrival, which moves with every group of registers.
+- Static IR drop of the top, 2.76% on VDD and 2.67% on VSS against 2.0%
+  (T8), both worst at hold buffers at the header inputs in the west strip;
+  the top carries about 27,000 hold buffers (R14d: 22,055, with the flow's
+  port budgets set for each corner).
+- The top under the release bars was last run on release 1.1's layout R12c
+  (T7r): SIGNOFF FAIL on ir, slack and clocks; the release was made with
+  them open. R13c has not been run under them.
 - Known weaknesses: two surviving mutants found earlier (a counter's bit
   23; the dispatch queue's launch records, which any 8-cycle reset empties);
   the RTL's assertions fire on random start states before reset; 22 bits of
   the first hash register are compared by random simulation in the RTL
   comparison, not proved; the flow's slack reads a few ps from sign-off's,
-  and tens of ps at the ports, since the flow and sign-off pick different
-  reference registers for the port budgets; the equivalence step proves the
+  and tens of ps at the ports, since the flow picks one reference register
+  for the port budgets at both corners where sign-off picks one at each
+  (R14d sets them for each corner, not yet in the flow), and sign-off's
+  extraction times long wires slower; the equivalence step proves the
   top with its clock gate copies merged, so a copy's own latch state at
   power-up is not compared; the region pads rest on placement estimates.
 
