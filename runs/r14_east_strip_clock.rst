@@ -5,8 +5,9 @@ R14 works on the top's port skew, which T8 (:doc:`r13_key_clock_and_port_margins
 left at 59.1 ps at SS against 35.45 ps. It starts from R13c's placement and
 changes only the tree stage and the repairs after it. None of its layouts
 is in the flow on ``main``: each was judged by the sign-off command's slack
-check (``signoff run signoff/mau.toml --only slack,clocks``), and each
-misses setup on ``in_header`` by far more than R13c. The changes and what
+check (``signoff run signoff/mau.toml --only slack,clocks``, or slack
+alone), and each misses setup at a port (``in_header`` or ``out_ready``)
+by 31 to 103 ps, where R13c misses by 1.5 ps. The changes and what
 they showed are recorded here for the next layout.
 
 Cause
@@ -228,16 +229,21 @@ Results
      - -62.1 ps, 1,244 (``in_header``)
      - met
      - met
-     - 
+     - 22.1 ps (clocks check; 19.0 ps at TT, 19.3 ps at FF)
    * - R14e
      - -31.1 ps, 110 (``out_ready``)
      - met
      - met
      - 
 
-The clocks check of R14d was not complete when this record was written,
-and R14e's was not run; both share R14c's tree stage settings. IR drop,
-flat timing and the other checks were not run on any R14 layout.
+R14e's clocks check was not run; it shares R14c's and R14d's tree stage
+settings. Sign-off's power and IR checks on R14d (``--only power,ir``,
+with the slice's run S9 beside it): 305.3 mW, and a static drop of 2.45%
+on VDD and 2.35% on VSS (T8 on R13c: 2.76% and 2.67%), worst at a hold
+buffer in the west strip at (16.0, 41.3) um and a load buffer in the east
+strip at (376.5, 30.2) um: the 2,500 fewer hold cells in the west strip
+lowered the drop there, and the 2.0% bar is still missed. Flat timing and
+the other checks were not run on any R14 layout.
 
 Next
 ----

@@ -147,6 +147,9 @@ Closed:
 - Top setup from -176.3 ps (R5) to -35.7 ps (R10), output setup, minimum
   period, SLVT share (26.2% to 16.6%) of the top, on R10; setup of the
   slice.
+- Hold of the top at every corner in both modes, and its slice-0 key
+  select setup (R13c, T8: key select +10.8 ps; `out_ready` hold from -10.9
+  ps at FF to met).
 - Release 1.0 from a clean checkout (`runs/release_1_0.rst`), and release
   1.1 with `make signoff`, the release runs of both levels and `make
   handoff` from a clean checkout (`runs/release_1_1.rst`).
@@ -170,8 +173,9 @@ Open (each miss is in `signoff/pending` with its figure):
   nearest the mean arrival, which moves with every group of registers.
 - Static IR drop of the top, 2.76% on VDD and 2.67% on VSS against 2.0%
   (T8), both worst at hold buffers at the header inputs in the west strip;
-  the top carries about 27,000 hold buffers (R14d: 22,055, with the flow's
-  port budgets set for each corner).
+  the top carries about 27,000 hold buffers. R14d, with the flow's port
+  budgets set for each corner, has 22,055 and a drop of 2.45% and 2.35%
+  (not in the flow).
 - The top under the release bars was last run on release 1.1's layout R12c
   (T7r): SIGNOFF FAIL on ir, slack and clocks; the release was made with
   them open. R13c has not been run under them.
