@@ -53,11 +53,11 @@ Clocks and resets
   pin, mid-way along the slice's band-side edge, and the top's own
   registers hang on regional roots fed from the trunk's centre
   (Specification, section Clock tree). Flat timing of the current layout
-  (runs R11 and R12c) at SS measures 601.4 ps of insertion for ``clk`` and
-  558.3 ps for the config clock, with 120.4 ps and 12.7 ps of skew; the
-  ``clk`` skew is 0.4 ps over the 120 ps that the chip tree is promised,
-  between two of the top's own regions, and is open (flat timing record
-  R12c). At FF the insertions are 418.8 ps and 384.4 ps. Release 1.0 (runs
+  (runs R11 and R13c) at SS measures 605.8 ps of insertion for ``clk`` and
+  556.5 ps for the config clock, with 121.9 ps and 12.6 ps of skew; the
+  ``clk`` skew is 1.9 ps over the 120 ps that the chip tree is promised,
+  between two of the top's own regions, and is open (run record R13). At
+  FF the insertions are 418.6 ps and 382.9 ps. Release 1.0 (runs
   R8 and R10) measured 624.2 ps and 104.4 ps for ``clk`` at SS.
 * ``cfg_phase`` is driven by the pipe on ``clk``. It is 1 in the ``clk``
   cycle before each rising edge of the fabric's config clock, so it toggles
@@ -114,7 +114,7 @@ Power
   east edges, and the bump rows on the die's height, 13.5 um from the south
   and north edges. Both rails have bumps in the outer rows; VDD takes the
   westmost pair in the southmost row.
-* With that pattern the top's run T6 measured 2.78% on VDD and 2.52% on
+* With that pattern the top's run T8 measured 2.76% on VDD and 2.67% on
   VSS at TT, over its 2.0% share, both worst at hold buffers at the header
   inputs in the west strip (T5, before R12's hold repair on ``in_header``,
   read 2.44% and 2.35% at a clock buffer in the east strip). Each slice's

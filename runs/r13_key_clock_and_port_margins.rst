@@ -215,5 +215,35 @@ ps, both on ``out_ready`` into the ready flops against the layout tool's
 SS reference; hold met after routing and after fill). SLVT share of the top
 18.5% (``make check-final``).
 
+Flat timing of R13c (``make flat-timing`` and ``make flat-timing-shift``
+on the final netlists and parasitics of R11 and R13c, constraints
+``constraints/mau.sdc`` and ``constraints/mau_shift.sdc``), the verdict
+lines of each corner:
+
+.. code-block:: text
+
+   function, SS
+   PASS insertion_clk: 605.8 ps at u_out_stage.g_head[0].data1[149]$_DFF_P_/CLK, limit 650, over 72211 sinks
+   FAIL skew_clk: 121.9 ps, from 483.9 at u_dispatch.probe_tenant[19]$_DFF_P_/CLK to 605.8 at u_out_stage.g_head[0].data1[149]$_DFF_P_/CLK, limit 120
+   PASS insertion_cfg_clk: 556.5 ps at u_config.g_stage[0].stage_data[27]$_DFF_P_/CLK, limit 765, over 331 sinks
+   PASS skew_cfg_clk: 12.6 ps, from 543.8 at u_config.command_word[25]$_DFFE_PP_/CLK to 556.5 at u_config.g_stage[0].stage_data[27]$_DFF_P_/CLK, limit 120
+   FAIL setup_top_to_slice: worst -16.29 ps, in_header[1432] -> u_slice2/west[408]$_DFF_P_/D
+   PASS setup_slice_to_top: worst 12.17 ps, u_slice0/key_select[19]$_DFF_P_/QN -> u_lookup.key_container[4][29]$_DFF_P_/D
+   function, FF
+   PASS hold_top_to_slice: worst 16.79 ps, in_header[1129] -> u_slice2/west[105]$_DFF_P_/D
+   PASS hold_slice_to_top: worst 42.23 ps, u_slice3/u_out_buffer.g_entry[5].data[294]$_DFF_P_/QN -> u_out_stage.g_head[3].data0[294]$_DFF_P_/D
+   PASS result: all 8 checks passed
+   scan shift, SS
+   FAIL skew_clk: 121.9 ps, from 483.9 at u_dispatch.probe_tenant[19]$_DFF_P_/CLK to 605.8 at u_out_stage.g_head[0].data1[149]$_DFF_P_/CLK, limit 120
+   scan shift, FF
+   FAIL hold_top_to_slice: worst -8.38 ps, in_header[1129] -> u_slice2/west[105]$_DFF_P_/D
+
+Against R12c the slice-to-top setup is met (+12.17 ps, was -7.53 ps), the
+``clk`` skew grew by 1.5 ps and setup from top to slice fell from +1.28 ps
+to -16.29 ps: flat timing counts the port budgets from the mean of every
+register of both levels, so ``in_header`` reads differently here than in
+the top's own sign-off, which reads it at -1.5 ps. At FF the insertions
+are 418.6 ps for ``clk`` and 382.9 ps for the config clock.
+
 The port skew and the IR drop are untouched by R13; run R14
 (:doc:`r14_east_strip_clock`) works on the first.

@@ -44,7 +44,7 @@ to the top's flow.
 - The project's own checks on R13c: flat timing at FF passes in the
   function; at SS it fails `clk` skew (121.9 ps) and setup from top to
   slice (-16.29 ps, `in_header` into slice 2), with insertion 605.8 ps and
-  setup from slice to top +12.17 ps (`runs/flat_timing_r12.rst` has R12c's).
+  setup from slice to top +12.17 ps (`runs/r13_key_clock_and_port_margins.rst`).
   In scan shift it fails the same skew and hold from top to slice at FF
   (-8.38 ps, `in_header` into slice 2). The final-layout check passes (SLVT
   share 18.5% at the top); the floorplan and flow checks, scan shift and
