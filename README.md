@@ -53,10 +53,12 @@ to the top's flow.
 - Run R13 (`runs/r13_key_clock_and_port_margins.rst`) clocked the top's
   key registers later and gave the flow port margins after the tree; its
   third layout, R13c, is the flow on main. Run R14
-  (`runs/r14_east_strip_clock.rst`) closed the port skew (21.2 ps at SS,
-  TT and FF in R14c) with a faster feed and flatter trees for the east
-  strip, but each of its layouts misses setup on `in_header` by 60 to 100
-  ps, so none is in the flow yet.
+  (`runs/r14_east_strip_clock.rst`) met the port skew (21.2 ps at SS in
+  R14c, 22.1 ps in R14d) with a faster feed and flatter trees for the east
+  strip, and let the flow set the port budgets for each corner as
+  sign-off does (R14d: 5,000 fewer hold cells, IR 2.45% and 2.35%), but
+  each of its layouts misses setup at a port (`in_header` or `out_ready`)
+  by 31 to 103 ps, so none is in the flow yet.
 
 Run R12 rebuilt the top's clock: its registers hang on regional roots
 instead of one tree over the die, which clocked them 160 ps after the
