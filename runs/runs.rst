@@ -594,6 +594,76 @@ reports (cells, taps and macros).
      - 
      - 
      - :doc:`r14_east_strip_clock`
+   * - R15a
+     - top
+     - R13c's tree, corner modes in the repairs, no hold asks, in_header asked for 40 ps more setup (sign-off's slack check)
+     - +1.5
+     - 0
+     - -27.0 ps at FF (in_header into slice 0)
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
+   * - R15b
+     - top
+     - as R15a, constraints read again after each repair's parasitics (the flow's final report)
+     - -77.3
+     - -29.1
+     - met in the flow's SS report
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
+   * - R15c
+     - top
+     - as R15a, constraints read again after extraction in the routed repair (sign-off's slack check)
+     - met
+     - 0
+     - -27.3 ps at FF
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
+   * - R15e
+     - top
+     - as R15c, the routed repair reads the routed SPEF before the constraints (sign-off's slack check)
+     - -33.9
+     - -1.058
+     - -2.3 ps at FF (in_header into slice 0)
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
+   * - R15g
+     - top
+     - as R15e, in_header asked for 70 ps more setup and 5 ps more hold (the flow's final report)
+     - -45.9
+     - -41.5
+     - met in the flow's SS report
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
+   * - R15f
+     - top
+     - R14e's tree with R15e's repairs (the flow's final report)
+     - -34.2
+     - -15.5
+     - met in the flow's SS report
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
+   * - G1
+     - top
+     - as R15e, M8 at 5.4 um pitch and M9 2.0 um wide (the flow's final report)
+     - -67.4
+     - -44.9
+     - met in the flow's SS report
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
 
 Empty cells were not recorded for that run.
 
