@@ -73,6 +73,12 @@ Attempts
   more hold in the repairs after the tree. The flow's final report ends at
   -45.9 ps, all 40 of its worst paths on ``in_header`` into slices 1 and 3,
   so the paths did not get faster, and we did not run sign-off on it.
+* **R15h.** R15e with the smallest delay cell only (``HB1xp67``) for the
+  top's hold repairs, so that the far slices' inputs get finer padding than
+  R15e's ``HB2xp67``. The flow's final report ends at -20.8 ps (TNS -0.77
+  ns against R15e's -1.49 ns), still on ``in_header`` into slices 1 and 3,
+  with 32,484 hold cells. Not judged by sign-off; this layout ran with 4
+  threads beside the release runs.
 * **R15d and R15f.** R14e's tree with R15c's and R15e's repairs. R15f's
   final report: -34.2 ps from slice 0 into the key registers (with the
   flow's 25 ps of extra uncertainty there), -27.9 ps from ``out_ready``
@@ -104,6 +110,11 @@ Results
      - -2.3 ps, 277
      - met
      - 21,770
+   * - R15h
+     - not run (flow -20.8 ps)
+     - not run
+     - not run
+     - 32,484
    * - R15g
      - not run (flow -45.9 ps)
      - not run

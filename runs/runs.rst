@@ -644,6 +644,16 @@ reports (cells, taps and macros).
      - 
      - 
      - :doc:`r15_reference_register`
+   * - R15h
+     - top
+     - as R15e, the smallest delay cell only for the hold repairs (the flow's final report)
+     - -20.8
+     - -0.773
+     - met in the flow's SS report
+     - 
+     - 
+     - 
+     - :doc:`r15_reference_register`
    * - R15f
      - top
      - R14e's tree with R15e's repairs (the flow's final report)
@@ -664,6 +674,46 @@ reports (cells, taps and macros).
      - 
      - 
      - :doc:`r15_reference_register`
+   * - S10
+     - slice
+     - sign-off, whole, release 1.2 from a clean checkout (SIGNOFF PASS)
+     - +10.3
+     - 0
+     - +5.5
+     - 
+     - clean
+     - 
+     - :doc:`release_1_2`
+   * - T9
+     - top
+     - sign-off, whole, release 1.2 from a clean checkout, after S10 (SIGNOFF OPEN: ir, slack, clocks)
+     - -1.5
+     - -0.0015
+     - +1.4 (met)
+     - 
+     - clean
+     - 
+     - :doc:`release_1_2`
+   * - T9r
+     - top
+     - sign-off under the release bars, release 1.2 (SIGNOFF FAIL: ir, slack, clocks)
+     - -1.5
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - :doc:`release_1_2`
+   * - S10r
+     - slice
+     - sign-off under the release bars, release 1.2 (SIGNOFF PASS)
+     - +10.3
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - :doc:`release_1_2`
 
 Empty cells were not recorded for that run.
 

@@ -22,25 +22,27 @@ ir-picture`).
 
 The slice `mau_slice` is **signed off**: SIGNOFF PASS in its whole run S8,
 again in S9 from a clean checkout of release 1.1, and under the release
-bars, on the layout of run R11. The top `mau` is **not signed off**: its
-whole run T8, on layout R13c, ends SIGNOFF OPEN, with every failing item
-on the pending list. **Release 1.1** is commit `e6de317` (tag `v1.1`,
-`runs/release_1_1.rst`), with the layouts of R11 and R12c; release 1.0 was
-commit `475bedf` (tag `v1.0`). Main has moved on since with R13c's changes
-to the top's flow.
+bars, on the layout of run R11, and again in S10 from a clean checkout of
+release 1.2. The top `mau` is **not signed off**: its whole runs T8 and
+T9 (release 1.2), on layout R13c, end SIGNOFF OPEN, with every failing item
+on the pending list. **Release 1.2** is commit `01b9476` (tag `v1.2`,
+`runs/release_1_2.rst`), with the layouts of R11 and R13c; release 1.1 was
+commit `e6de317` (tag `v1.1`) and release 1.0 commit `475bedf` (tag
+`v1.0`).
 
-- `mau_slice`: SIGNOFF PASS (run S8; S9 from a clean checkout), 28 checks
-  passed; with `--release`, SIGNOFF PASS with 29 in release 1.1 (S9r), the lock and record checks among them.
-- `mau`: SIGNOFF OPEN (run T8, on R13c), 26 checks passed; open, each under
+- `mau_slice`: SIGNOFF PASS (run S8; S9 and S10 from clean checkouts), 29
+  checks passed in S10, the lock check among them; with `--release`,
+  SIGNOFF PASS with 29 in release 1.1 (S9r) and again in release 1.2 (S10r).
+- `mau`: SIGNOFF OPEN (runs T8 and T9, on R13c), 27 checks passed in T9;
+  open, each under
   its pending row: setup -1.5 ps (1 of 25,719 endpoints, `in_header` into
   slice 1), output setup -1.3 ps (1 of 2,111), port skew 59.1 ps at SS
   against 35.45 ps, and IR drop 2.76% on VDD and 2.67% on VSS. Hold is met
-  at every corner in both modes. Release 1.1's top (R12c) was SIGNOFF FAIL
-  (T6, T7r).
-- `make -j3 signoff` from a clean checkout ran the top beside the slice, so
-  the top's power check found no slice run (92.2 mW for 307.3 mW) and its
-  levels check failed (T7); `make signoff` now runs the top after the
-  slice, which was not run again from a clean checkout.
+  at every corner in both modes. Under the release bars (T9r) the same
+  items fail, and lock, levels, power and record pass.
+- `make signoff` from a clean checkout of release 1.2 ran the top after
+  the slice, and the top's power, levels and record checks passed (T9);
+  in release 1.1 the two had run side by side (T7).
 - The project's own checks on R13c: flat timing at FF passes in the
   function; at SS it fails `clk` skew (121.9 ps) and setup from top to
   slice (-16.29 ps, `in_header` into slice 2), with insertion 605.8 ps and
@@ -48,8 +50,7 @@ to the top's flow.
   In scan shift it fails the same skew and hold from top to slice at FF
   (-8.38 ps, `in_header` into slice 2). The final-layout check passes (SLVT
   share 18.5% at the top); the floorplan and flow checks, scan shift and
-  the four-state reset run passed in a CI run from a clean clone of the
-  flow's commit.
+  the four-state reset run passed within release 1.2's `make signoff`.
 - Run R13 (`runs/r13_key_clock_and_port_margins.rst`) clocked the top's
   key registers later and gave the flow port margins after the tree; its
   third layout, R13c, is the flow on main. Run R14
@@ -58,7 +59,14 @@ to the top's flow.
   strip, and let the flow set the port budgets for each corner as
   sign-off does (R14d: 5,000 fewer hold cells, IR 2.45% and 2.35%), but
   each of its layouts misses setup at a port (`in_header` or `out_ready`)
-  by 31 to 103 ps, so none is in the flow yet.
+  by 31 to 103 ps, so none is in the flow yet. Run R15
+  (`runs/r15_reference_register.rst`) found that the flow's constraints
+  pick the port budgets' reference register before any parasitics are
+  read, a head register about 20 ps after sign-off's. With the routed SPEF
+  read first (R15e) the routed repair sees sign-off's budgets, and then
+  `in_header` into the slices misses setup by 33.9 ps and hold by 2.3 ps at
+  FF: the window between the slices' 131 ps hold at FF and the wire to the
+  far slices is too narrow, so R15 is not in the flow either.
 
 Run R12 rebuilt the top's clock: its registers hang on regional roots
 instead of one tree over the die, which clocked them 160 ps after the
@@ -154,7 +162,9 @@ Closed:
   ps at FF to met).
 - Release 1.0 from a clean checkout (`runs/release_1_0.rst`), and release
   1.1 with `make signoff`, the release runs of both levels and `make
-  handoff` from a clean checkout (`runs/release_1_1.rst`).
+  handoff` from a clean checkout (`runs/release_1_1.rst`), and release 1.2
+  with `make signoff` running the top after the slice
+  (`runs/release_1_2.rst`).
 
 Open (each miss is in `signoff/pending` with its figure):
 
@@ -163,7 +173,9 @@ Open (each miss is in `signoff/pending` with its figure):
   -1.3 ps on one endpoint (`ready_select` into `out_header`). The routed
   repair stops at the flow's zero, and sign-off times the long `in_header`
   wires to the far slices up to about 40 ps slower than the flow's
-  extraction (`runs/r14_east_strip_clock.rst`).
+  extraction (`runs/r14_east_strip_clock.rst`). With sign-off's reference
+  in the repair (R15e), output setup is met and `in_header` misses by 33.9
+  ps (`runs/r15_reference_register.rst`).
 - Flat timing of R13c at SS: `clk` skew 121.9 ps against 120 ps, between
   the output stage's ready flops and the east strip's south end, and setup
   from top to slice -16.29 ps (`in_header` into slice 2).
@@ -178,18 +190,20 @@ Open (each miss is in `signoff/pending` with its figure):
   the top carries about 27,000 hold buffers. R14d, with the flow's port
   budgets set for each corner, has 22,055 and a drop of 2.45% and 2.35%
   (not in the flow).
-- The top under the release bars was last run on release 1.1's layout R12c
-  (T7r): SIGNOFF FAIL on ir, slack and clocks; the release was made with
-  them open. R13c has not been run under them.
+- The top under the release bars (T9r, release 1.2, on R13c): SIGNOFF
+  FAIL on ir, slack and clocks, the items above; the release was made with
+  them open.
 - Known weaknesses: two surviving mutants found earlier (a counter's bit
   23; the dispatch queue's launch records, which any 8-cycle reset empties);
   the RTL's assertions fire on random start states before reset; 22 bits of
   the first hash register are compared by random simulation in the RTL
   comparison, not proved; the flow's slack reads a few ps from sign-off's,
   and tens of ps at the ports, since the flow picks one reference register
-  for the port budgets at both corners where sign-off picks one at each
-  (R14d sets them for each corner, not yet in the flow), and sign-off's
-  extraction times long wires slower; the equivalence step proves the
+  for the port budgets at both corners, before any parasitics, where
+  sign-off picks one at each on extracted wires (R14d and R15e fix both,
+  not yet in the flow), and sign-off's extraction times long wires slower
+  (35% on R15e's worst `in_header` wire) and the regions' clock trees
+  about 25 ps later; the equivalence step proves the
   top with its clock gate copies merged, so a copy's own latch state at
   power-up is not compared; the region pads rest on placement estimates.
 
