@@ -16,16 +16,16 @@ an empty folder under ``/var/cache``, and we ran::
 
    make signoff THREADS=8 JOBS_mau_slice=4 JOBS_mau=8
 
-from 00:32 to 05:00 (4 hours 28 minutes, 19.1 GB at its peak). It synthesized and laid out both levels, wrote
-their views, ran the sign-off command on the slice and then on the top,
+from 00:32 to 05:00 (4 hours 28 minutes, 19.1 GB at its peak). It
+synthesized and laid out both levels, wrote their views, ran the sign-off command on the slice and then on the top,
 and then the project's own checks. Both final netlists and final databases
 are byte for byte those of R11 and R13c on ``main``'s build (SHA-256 of
-``6_final.v`` and ``6_final.odb``); the GDS files differ in their time
-stamps only.
+``6_final.v`` and ``6_final.odb``); the GDS files' hashes differ, and
+we did not compare them further.
 
-The release runs (``signoff run ... --release``) ran in the same clone
-after each level's run in ``make signoff`` had ended, beside the rest of
-it.
+The release runs (``signoff run ... --release``) ran in the same clone:
+the top's (T9r) once the slice's run S10 had ended, beside T9, and the
+slice's (S10r) after T9 had ended.
 
 Verdicts
 --------
