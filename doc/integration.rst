@@ -70,8 +70,9 @@ Clocks and resets
 * ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low and independent,
   and may be asserted and released in either order. Each must be held low
   for at least 8 ``clk`` cycles with ``clk`` running and ``cfg_phase``
-  toggling. Their release is synchronized inside the block, and the core
-  takes its first header three ``clk`` edges after ``rst_n`` rises.
+  toggling. Their release is synchronized inside the block, and the
+  Interface note, section Resets, gives the edge at which the core takes its
+  first header.
 * ``test_mode`` is static. It is 0 in function. In test it is 1, which
   holds the config clock gate open, so the config flops shift on every
   ``clk`` pulse, and drives every internal reset from its pin. It is
@@ -90,7 +91,8 @@ direction and 355 ps for each ready signal, counted from the ``clk`` edge.
 
 The header pins face the neighbour stages, header in on the west edge and
 header out on the east edge. The AXI port is on the south edge under the
-channel between slices 0 and 1, and the test pins are on the south edge.
+channel between slices 0 and 1, and the test pins are on the west edge
+beside the band.
 
 Power
 -----

@@ -137,11 +137,12 @@ Header interface
 ----------------
 
 A header is transferred at a ``clk`` edge where ``in_valid`` and
-``in_ready`` are both 1. ``in_ready`` is a register output, so it never
-depends on ``in_valid`` in the same cycle. When nothing collides and the
-next stage never stalls, ``in_ready`` stays 1 and the stage takes one
-header a cycle. ``in_ready`` is 0 for one cycle for each configuration
-command (its write slot takes that header's place), while either the
+``in_ready`` are both 1. ``in_valid``, ``in_header`` and ``in_tenant`` may
+change in any cycle, and only a transfer takes a header. ``in_ready`` is a
+register output, so it never depends on ``in_valid`` in the same cycle.
+When nothing collides and the next stage never stalls, ``in_ready`` stays 1
+and the stage takes one header a cycle. ``in_ready`` is 0 for one cycle for
+each command that issues a write slot (targets 0 to 5), while either the
 dispatch queue or the header buffers lack a credit, and while the core is
 in reset.
 
@@ -308,11 +309,12 @@ Configuration registers
 
 The AXI4-Lite slave runs on ``cfg_clk``. It raises ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` only after it has seen the matching
-valid at a config edge, never ahead of it. Addresses are byte addresses of
+valid at a config edge, never ahead of it. A write is taken only when no
+write response waits for ``s_axi_bready``. Addresses are byte addresses of
 32-bit words; bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes that
 a write changes in a read-write register. A read of an address that the
 table does not list returns 0 with OKAY; a write to one is ignored with
-OKAY.
+OKAY. A write to a read-only register is ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +333,12 @@ OKAY.
      - ``STATUS``
      - RO
      - 
-     - bit 0 busy, bit 1 core in reset, bit 2 the last command ended in SLVERR (0 after a config reset)
+     - bit 0 busy, bit 1 core in reset, bit 2 the last command ended in SLVERR (0 after a config reset), bits 31:3 read 0
    * - 0x010
      - ``COMMAND``
      - RW
      - 0
-     - A write starts a command (below); a read returns the last one
+     - A write starts a command (below), which is the register's value after the strobes apply. A read returns the last one.
    * - 0x020 to 0x03C
      - ``STAGE0`` to ``STAGE7``
      - RW
@@ -374,7 +376,12 @@ OKAY.
      - Action forced misses of table 1
 
 The counters are 32 bits and wrap. A core reset clears them, and a config
-reset does not. ``STATUS`` bit 1 reads 1 while the core side is in reset.
+reset does not. A counter counts a header at edge 1, a row forced miss or a
+probe collision at edge 4, and a bank collision or an action forced miss at
+edge 9, the last three later by the cycles for which collisions or stalls
+held the header back, and a read returns the counts as they stood before the
+config edge that takes the read. ``STATUS`` bit 1 reads 1 while the core
+side is in reset. A slot dropped without a response leaves bit 2 unchanged.
 
 Commands
 ~~~~~~~~
@@ -390,6 +397,8 @@ Commands
      - way (entry)
    * - 18:16
      - target
+   * - 11, 15:14, 31:19
+     - unused, kept with no effect
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +408,7 @@ Commands
      - Data
    * - 0
      - key select
-     - ``STAGE0`` table 0 and ``STAGE1`` table 1, each with containers c0 in bits 5:0, c1 in 13:8 and c2 in 21:16
+     - ``STAGE0`` table 0 and ``STAGE1`` table 1, each with containers c0 in bits 5:0, c1 in 13:8 and c2 in 21:16. Other bits are ignored.
    * - 1
      - hash seeds
      - ``STAGE0`` table 0, ``STAGE1`` table 1
@@ -472,7 +481,7 @@ Where requests meet
    * - Any AXI request while the config side is in reset
      - Not accepted: ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0.
    * - Config reset while a slot is issued
-     - The slot completes, but no response is given for it. A new command waits until it is done.
+     - The slot completes, but no response is given for it. A new command waits until it is done. Other writes are taken at once.
    * - Core reset while a slot is issued
      - The slot is dropped and its command is answered SLVERR. A slot whose write falls on the first edge of the core reset, or on any edge of it, writes nothing and is answered SLVERR, whatever it writes (key select, seeds, context, entry or action word).
 
@@ -499,7 +508,9 @@ Each reset pin goes to its own two-register synchronizer, ``rst_n`` on
 ``clk`` and ``cfg_rst_n`` on ``cfg_clk``. The core side
 leaves reset three ``clk`` edges after ``rst_n`` rises, all five parts on
 the same edge. While the core is in reset ``in_ready`` and ``out_valid``
-are 0. ``in_ready`` rises in the first cycle after the core leaves reset.
+are 0. ``in_ready`` is set at the first edge after the core leaves reset,
+so the first header is taken at the fifth ``clk`` edge after ``rst_n``
+rises, or one edge later when the rise falls close to an edge.
 In test mode both pins drive their domains' resets directly: the core is
 in reset from the first ``clk`` edge with ``rst_n`` low and leaves it at the
 first edge with ``rst_n`` high. ``test_mode`` is changed only while both

@@ -260,12 +260,12 @@ clears, which costs cycles but loses nothing.
    * - header buffer
      - 512 header bits (per slice)
      - ``in_ready``
-     - 13
+     - 11
      - 16
    * - fetch queue
      - both fetches of a header
      - dispatch
-     - 6
+     - 7
      - 8
    * - output FIFO
      - 512 result bits (per slice)
@@ -282,15 +282,17 @@ The loops are counted as follows:
   credit at edge 5, so the loop is 5 cycles, and the 8 entries leave 3 for
   collisions.
 * Header buffer. The credit is taken at edge 0 and the header is written at
-  edge 1. The ALUs read the head up to edge 12, because containers that no
-  instruction writes pass straight from it into the result. The return is
-  counted at edge 12, ``in_ready`` is set there, and a new header takes the
-  entry at edge 13. The loop is 13 cycles, and the 16 entries leave 3 for
-  collisions.
+  edge 1. The return comes with ``act_valid`` and is counted at edge 10,
+  where the slice's head register takes the entry and ``in_ready`` is set
+  again. A new header takes the entry at edge 11. The ALUs read the head up
+  to edge 12, because containers that no instruction writes pass straight
+  from it into the result, but they read the head register and not the
+  entry. The loop is 11 cycles, and the 16 entries leave 5 for collisions.
 * Fetch queue. Dispatch takes a credit at edge 3 when the probes go out. The
-  fetches leave the queue at edge 8 at the earliest, where the return is
-  counted, and dispatch can use the credit at edge 9. The loop is 6 cycles,
-  and the 8 entries leave 2 for collisions.
+  fetches leave the queue at edge 8 at the earliest, and the fetch record
+  registered at that edge returns the credit. Dispatch counts it into its
+  registered credit flag at edge 9 and can use it at edge 10. The loop is 7
+  cycles, and the 8 entries leave 1 for collisions.
 * Output buffer. Fetch takes a credit at edge 8. The result is written to
   the FIFO at edge 12 and leaves it for a head register of the output stage
   at edge 13 at the earliest, where the return is counted. A fetch can use

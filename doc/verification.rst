@@ -28,9 +28,9 @@ for each header and action slot, and gets it back two edges after the item's
 last fetch cycle. The model is driven by the edges at which the stage really
 took headers and by ``out_ready``.
 
-The model keeps the six counters edge by edge. Each event is counted at the
-edge given under Reading of the interface note, and a core reset clears the
-counters at its first edge.
+The model keeps the six counters edge by edge. Each event is counted, and
+each read answered, as the Interface note gives in its section Configuration
+registers, and a core reset clears the counters at its first edge.
 
 The header and AXI inputs are set by one process 1 ps after each falling
 ``clk`` edge, so every test thread has made its changes for the cycle by then
@@ -51,7 +51,8 @@ In every cycle after the core reset has acted:
   0 (assertion), and ``in_ready``, ``out_valid`` and ``out_tenant`` change only
   at clk edges.
 * ``in_ready`` is 1 unless a command slot, a collision or a stall explains it,
-  and each command takes exactly one cycle of ``in_ready``.
+  and each command that issues a write slot takes exactly one cycle of
+  ``in_ready``.
 * The dispatch queue never holds more than 8 headers and the header buffers
   more than 16.
 * ``in_ready`` and ``out_valid`` are 0 from the fifth edge after ``rst_n``
@@ -200,6 +201,8 @@ takes much more than 1 s.
 Reading of the interface note
 -----------------------------
 
+Writes to read-only registers and the edges at which the counters count
+and are read follow the Interface note, section Configuration registers.
 Where the note leaves a choice, the bench takes the following:
 
 * A slot holds each in-order server up to its own write for one cycle. A key
@@ -215,20 +218,9 @@ Where the note leaves a choice, the bench takes the following:
   in traffic as well, where the model's write edge is that of its dispatch
   and fetch servers. A command that still waits for issue at that edge is
   dropped and answered SLVERR.
-* A read returns the register as it stood before the config edge at which
-  the read is taken, as for a read beside a write. The note does not say at
-  which edge a counter takes its event. The bench takes the edge after the
-  one at which the stage decides the event: a header at its accept edge
-  (edge 0), a row forced miss at remap (edge 3), a probe or bank collision at
-  the edge at which the header's first probe or first fetch goes out, and an
-  action forced miss at the action remap (edge 8, or five edges after the
-  header's last probe when its probes were delayed). A read therefore counts
-  the events decided two or more edges before the one at which it is taken.
-  The first edge of a core reset clears the counters, and a read taken at
-  that edge still returns the old counts.
-* A write to a read-only register is ignored and answered OKAY, as for an
-  unmapped address. ``COMMAND`` reads back the last value written, refused
-  commands included.
+* A register other than a counter is read as it stood before the config
+  edge that takes the read, as for a read beside a write.
+* ``COMMAND`` reads back the last value written, refused commands included.
 * ``STATUS`` busy stays 1 after a config reset while an issued slot is still
   in flight.
 * An AXI ready is raised only after its valid was seen, never ahead of it.
