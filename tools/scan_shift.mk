@@ -1,8 +1,9 @@
 # SCAN SHIFT
-# Every chain of the stitched netlists is shifted in the simulator, from an
-# unknown start, with the kit's cell models. The chains are traced in the
-# netlist first, which gives each one's length and inversion.
-SCAN_SHIFT_NETLIST ?= 4_place.v
+# Every chain of the final netlists, which go into the GDS and the
+# hand-off, is shifted in the simulator from an unknown start, with the
+# kit's cell models. The chains are traced in the netlist first, which
+# gives each one's length and inversion.
+SCAN_SHIFT_NETLIST ?= 6_final.v
 SCAN_SHIFT_SLICE_NETLIST ?= $(BUILD)/mau_slice/$(SCAN_SHIFT_NETLIST)
 SCAN_SHIFT_TOP_NETLIST ?= $(BUILD)/mau/$(SCAN_SHIFT_NETLIST)
 SCAN_SHIFT_WORK ?= $(BUILD)/scan_shift
