@@ -29,13 +29,13 @@ endef
 
 # SYNTHESIS
 SYNTH_FILES := $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.mk \
-  $(SYNTH_LIBS) $(SIGNOFF_DIR)/sdc.tcl
+  $(SYNTH_LIBS)
 
 synth: synth-slice synth-top
 synth-slice: $(SLICE_DIR)/1_synth.v
 synth-top: $(TOP_DIR)/1_synth.v
 
-SLICE_SDC := constraints/mau_slice_flow.sdc constraints/mau_slice_view.sdc constraints/mau_slice_budgets.sdc
+SLICE_SDC := $(sort $(call sdc_sources,constraints/mau_slice_flow.sdc))
 
 $(SLICE_DIR)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_FILES) $(SLICE_SDC) $(SLICE_MACRO_LIBS),$(CELL_LEFS) $(SLICE_MACRO_LEFS))
@@ -44,7 +44,7 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.hash
 	$(call synthesize,mau_slice,$(SLICE_DIR),constraints/mau_slice_flow.sdc,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LEFS),)
 
 # The top takes the slices as black boxes.
-TOP_SDC := constraints/mau_flow.sdc constraints/mau_view.sdc constraints/mau_budgets.sdc
+TOP_SDC := $(sort $(call sdc_sources,constraints/mau_flow.sdc))
 
 $(TOP_DIR)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_FILES) $(TOP_SDC) $(TOP_MACRO_LIBS),$(CELL_LEFS) $(TOP_MACRO_LEFS))
@@ -56,7 +56,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 # The checks of every landing, in order. tests/run.sh runs each and
 # counts them.
 SIGNOFF_OUT := $(BUILD)/signoff-ci
-TEST_STEPS := check-tools bench-top bench-slice reset-x flow flow-check early equivalence scan-shift
+TEST_STEPS := check-tools bench-top bench-slice reset-x flow flow-check early equivalence check-scan scan-shift
 
 .PHONY: test test-steps check-tools bench-top bench-slice flow flow-check early
 test:
@@ -80,12 +80,16 @@ flow: synth layout abstract-slice check-floorplan route final abstract-top
 
 flow-check: $(SLICE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SLICE_DIR)/6_route.odb $(TOP_DIR)/6_route.odb \
     $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
-	DESIGN=mau_slice $(LAYOUT_RUN) tests/check_flow.tcl
-	DESIGN=mau $(LAYOUT_RUN) tests/check_flow.tcl
-	DESIGN=mau_slice STAGE=route $(LAYOUT_RUN) tests/check_flow.tcl
-	DESIGN=mau STAGE=route $(LAYOUT_RUN) tests/check_flow.tcl
-	DESIGN=mau_slice STAGE=final $(LAYOUT_RUN) tests/check_flow.tcl
-	DESIGN=mau STAGE=final $(LAYOUT_RUN) tests/check_flow.tcl
+	@status=0; \
+	for level in mau_slice mau; do \
+	  DESIGN=$$level $(LAYOUT_RUN) tests/check_flow.tcl || status=1; \
+	  for stage in route final; do \
+	    for corner in SS FF; do \
+	      DESIGN=$$level STAGE=$$stage CORNER=$$corner $(LAYOUT_RUN) tests/check_flow.tcl || status=1; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
 
 early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 	signoff run signoff/mau_slice.toml --early $(SLICE_DIR)/4_place.def --out $(SIGNOFF_OUT)/mau_slice.early
@@ -102,7 +106,7 @@ early: $(SLICE_DIR)/4_place.def $(TOP_DIR)/4_place.def
 # two runs go one after the other; with make -j2 the own checks run beside
 # them.
 SIGNOFF_RUNS := $(BUILD)/signoff
-OWN_CHECKS := check-floorplan flow-check check-final flat-timing flat-timing-shift scan-shift reset-x
+OWN_CHECKS := check-floorplan flow-check check-final flat-timing flat-timing-shift check-scan scan-shift reset-x
 
 # Cores for a sign-off run, when others share the machine
 # (JOBS_mau_slice=N, JOBS_mau=N)

@@ -458,8 +458,9 @@ reads in traffic on the netlists are still open.
 Scan shift and reset runs
 -------------------------
 
-The stitched netlists are checked by a scan shift simulation
-(``make scan-shift``, ``tests/scan_shift/``). A script first traces every
+The final netlists of both levels, which go into the GDS and the hand-off,
+are checked by a scan shift simulation (``make scan-shift``,
+``tests/scan_shift/``). A script first traces every
 chain back from its ``scan_out`` port through the scan flops and any buffers
 or inverters. It fails unless each chain starts at the ``scan_in`` port of
 the same number and every scan flop lies on exactly one chain. ``SDFHx1``
@@ -482,11 +483,18 @@ stages of each chain.
      - 72,500 with the slices
      - 4,532, and 4,530 on chains 3, 7, 11 and 15 and 4,528 on chain 14
 
-The figures are from the placed netlists of runs R8 (slice) and R9 (top).
+The figures are from the final netlists of runs R11 (slice) and R13c
+(top).
 At the top, chain k starts at ``scan_in[k]``, runs through chain k mod 4 of
 slice k/4 to that slice's ``scan_out`` pin, and then through 592 top flops
 (588 on chain 14) to ``scan_out[k]``. Every register of both levels is on a
 chain.
+
+The floorplan check traces the chains and the ``scan_en`` nets on the placed
+databases, and ``make check-scan`` repeats those items on the final
+databases. In both, every scan flop's ``SE`` and every clock gate's ``SE``
+must come from ``scan_en`` through buffers only, except the config clock
+gate's, which comes from ``test_mode``.
 
 The bench holds ``scan_en`` at 1, and at the top also ``test_mode`` at 1 with
 ``cfg_phase`` held still: test mode holds the config clock gate open, so the

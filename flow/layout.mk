@@ -12,7 +12,9 @@ layout = DESIGN=$(1) $(LAYOUT_RUN) $(2) > $(3) 2>&1 \
 # the stage reads, which is remade on every call and rewritten only when
 # that content changes (the stamp in the Makefile). What the stage reads is
 # listed as order-only prerequisites of the hash, so it is made first. A
-# stage thus reruns when its inputs change, whatever their dates.
+# stage thus reruns when its inputs change, whatever their dates. A stage
+# that reads an SDC lists it with every file that it sources, in turn
+# (sdc_sources).
 stage_stamp = $(call stamp,$|,)
 
 .PHONY: layout layout-slice layout-top abstract-slice abstract-top final final-slice final-top pictures check-floorplan readme-picture ir-picture \
@@ -47,7 +49,7 @@ layout: layout-slice layout-top
 layout-slice: $(LAYOUT_BUILD)/mau_slice/4_place.odb
 layout-top: $(LAYOUT_BUILD)/mau/4_place.odb
 
-$(LAYOUT_BUILD)/%/1_floorplan.odb.hash: FORCE | $(LAYOUT_BUILD)/%/1_synth.v constraints/$$*.sdc $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+$(LAYOUT_BUILD)/%/1_floorplan.odb.hash: FORCE | $(LAYOUT_BUILD)/%/1_synth.v $$(call sdc_sources,constraints/$$*.sdc) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/%/1_floorplan.odb: $(LAYOUT_BUILD)/%/1_floorplan.odb.hash
@@ -65,7 +67,7 @@ $(LAYOUT_BUILD)/%/3_pdn.odb.hash: FORCE | $(LAYOUT_BUILD)/%/2_scan.odb flow/pdn.
 $(LAYOUT_BUILD)/%/3_pdn.odb: $(LAYOUT_BUILD)/%/3_pdn.odb.hash
 	$(call layout,$*,flow/pdn.tcl,$(LAYOUT_BUILD)/$*/3_pdn.log)
 
-$(LAYOUT_BUILD)/%/4_place.odb.hash: FORCE | $(LAYOUT_BUILD)/%/3_pdn.odb flow/place.tcl $(LAYOUT_COMMON)
+$(LAYOUT_BUILD)/%/4_place.odb.hash: FORCE | $(LAYOUT_BUILD)/%/3_pdn.odb flow/place.tcl $$(call sdc_sources,constraints/$$*.sdc) $(LAYOUT_COMMON)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/%/4_place.odb: $(LAYOUT_BUILD)/%/4_place.odb.hash
@@ -80,13 +82,13 @@ route: route-slice route-top
 route-slice: $(LAYOUT_BUILD)/mau_slice/6_route.odb
 route-top: $(LAYOUT_BUILD)/mau/6_route.odb
 
-$(LAYOUT_BUILD)/%/5_cts.odb.hash: FORCE | $(LAYOUT_BUILD)/%/4_place.odb flow/cts.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
+$(LAYOUT_BUILD)/%/5_cts.odb.hash: FORCE | $(LAYOUT_BUILD)/%/4_place.odb flow/cts.tcl $$(call sdc_sources,constraints/$$*_flow.sdc) $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/%/5_cts.odb: $(LAYOUT_BUILD)/%/5_cts.odb.hash
 	$(call layout,$*,flow/cts.tcl,$(LAYOUT_BUILD)/$*/5_cts.log)
 
-$(LAYOUT_BUILD)/%/6_route.odb.hash: FORCE | $(LAYOUT_BUILD)/%/5_cts.odb flow/route.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+$(LAYOUT_BUILD)/%/6_route.odb.hash: FORCE | $(LAYOUT_BUILD)/%/5_cts.odb flow/route.tcl $$(call sdc_sources,constraints/$$*_flow.sdc) $(LAYOUT_COMMON)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/%/6_route.odb: $(LAYOUT_BUILD)/%/6_route.odb.hash
@@ -96,7 +98,7 @@ $(LAYOUT_BUILD)/%/6_route.def $(LAYOUT_BUILD)/%/6_route.v: $(LAYOUT_BUILD)/%/6_r
 
 # ROUTED REPAIR
 # The last misses are repaired on the routed database with extracted wires.
-$(LAYOUT_BUILD)/%/6_eco.odb.hash: FORCE | $(LAYOUT_BUILD)/%/6_route.odb flow/eco.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
+$(LAYOUT_BUILD)/%/6_eco.odb.hash: FORCE | $(LAYOUT_BUILD)/%/6_route.odb flow/eco.tcl $$(call sdc_sources,constraints/$$*_flow.sdc) $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/%/6_eco.odb: $(LAYOUT_BUILD)/%/6_eco.odb.hash
@@ -137,7 +139,7 @@ final: final-slice final-top
 final-slice: $(LAYOUT_BUILD)/mau_slice/6_final.gds $(LAYOUT_BUILD)/mau_slice/6_final_v0.txt
 final-top: $(LAYOUT_BUILD)/mau/6_final.gds $(LAYOUT_BUILD)/mau/6_final_v0.txt
 
-$(LAYOUT_BUILD)/%/6_final.odb.hash: FORCE | $(LAYOUT_BUILD)/%/6_v0.odb flow/final.tcl constraints/$$*_flow.sdc $(LAYOUT_COMMON)
+$(LAYOUT_BUILD)/%/6_final.odb.hash: FORCE | $(LAYOUT_BUILD)/%/6_v0.odb flow/final.tcl $$(call sdc_sources,constraints/$$*_flow.sdc) $(LAYOUT_COMMON)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/%/6_final.odb: $(LAYOUT_BUILD)/%/6_final.odb.hash
@@ -181,13 +183,13 @@ $(LAYOUT_BUILD)/mau/mau.lef.hash: FORCE | $(LAYOUT_BUILD)/mau/6_final.odb flow/a
 $(LAYOUT_BUILD)/mau/mau.lef: $(LAYOUT_BUILD)/mau/mau.lef.hash
 	VIEW=lef $(call layout,mau,flow/abstract.tcl,$(LAYOUT_BUILD)/mau/abstract_lef.log)
 
-$(LAYOUT_BUILD)/mau_slice/mau_slice_%.lib.hash: FORCE | $(LAYOUT_BUILD)/mau_slice/6_final.odb $(LAYOUT_BUILD)/mau_slice/6_final.spef flow/abstract.tcl constraints/mau_slice_view.sdc constraints/mau_slice_budgets.sdc
+$(LAYOUT_BUILD)/mau_slice/mau_slice_%.lib.hash: FORCE | $(LAYOUT_BUILD)/mau_slice/6_final.odb $(LAYOUT_BUILD)/mau_slice/6_final.spef flow/abstract.tcl $(call sdc_sources,constraints/mau_slice_view.sdc)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/mau_slice/mau_slice_%.lib: $(LAYOUT_BUILD)/mau_slice/mau_slice_%.lib.hash
 	VIEW=lib CORNER=$* $(call layout,mau_slice,flow/abstract.tcl,$(LAYOUT_BUILD)/mau_slice/abstract_$*.log)
 
-$(LAYOUT_BUILD)/mau/mau_%.lib.hash: FORCE | $(LAYOUT_BUILD)/mau/6_final.odb $(LAYOUT_BUILD)/mau/6_final.spef flow/abstract.tcl constraints/mau_view.sdc constraints/mau_budgets.sdc
+$(LAYOUT_BUILD)/mau/mau_%.lib.hash: FORCE | $(LAYOUT_BUILD)/mau/6_final.odb $(LAYOUT_BUILD)/mau/6_final.spef flow/abstract.tcl $(call sdc_sources,constraints/mau_view.sdc)
 	$(stage_stamp)
 
 $(LAYOUT_BUILD)/mau/mau_%.lib: $(LAYOUT_BUILD)/mau/mau_%.lib.hash
@@ -224,6 +226,12 @@ ir-picture:
 check-floorplan: $(LAYOUT_BUILD)/mau_slice/4_place.odb $(LAYOUT_BUILD)/mau/4_place.odb
 	DESIGN=mau_slice $(LAYOUT_RUN) tests/check_floorplan.tcl
 	DESIGN=mau $(LAYOUT_RUN) tests/check_floorplan.tcl
+
+# The scan items again on the final databases, which go into the GDS.
+.PHONY: check-scan
+check-scan: $(LAYOUT_BUILD)/mau_slice/6_final.odb $(LAYOUT_BUILD)/mau/6_final.odb
+	DESIGN=mau_slice STAGE=final $(LAYOUT_RUN) tests/check_floorplan.tcl
+	DESIGN=mau STAGE=final $(LAYOUT_RUN) tests/check_floorplan.tcl
 
 # The README's picture: the top and the slice, placed, side by side.
 readme-picture: pictures

@@ -52,3 +52,10 @@ THREADS := 8
 # library only.
 SYNTH_VT := LVT SLVT
 SYNTH_LIBS := $(call cell_libs,SS,$(SYNTH_VT)) $(call seq_libs,SS,$(FLOP_VT))
+
+# CONSTRAINTS
+# $(call sdc_sources,FILES) gives FILES and every file that they source, in
+# turn. A file that cannot be read gives no sources, and the stage that
+# lists it then stops on the missing prerequisite.
+sdc_sources = $(if $(1),$(1) $(call sdc_sources,$(filter-out $(1),$(shell \
+  sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:];]*\).*/\1/p' $(1) 2> /dev/null))))
