@@ -135,6 +135,49 @@ use one set of port budgets (Interface, section Port budgets), so one
 hardened slice serves every instance. The slice routes on M1 to M5, and its
 supply pins are its M5 straps, which the top grid joins with M6 and M7.
 
+Hand-off views
+--------------
+
+``make handoff`` writes each level's GDS, LEF, Liberty at SS, FF and TT,
+final netlist, SPEF and constraints into ``build/handoff/LEVEL``, with a
+SHA-256 manifest that names the commit, the run and the stage. The function
+and scan shift SDCs load on their own, in a timing session that has only
+the level's folder and the kit's Liberty. In the repository the port
+budgets refer to the register nearest the mean clock arrival, which the
+sign-off command's SDC procs find at each run. The hand-off copies of the
+budget files, and of the top's view SDC for ``cfg_clk``, name that register's
+clock pin instead, found on the final layout at SS, FF and TT together as
+the register whose largest distance from the mean over the three corners is
+the smallest (``flow/handoff_sdc.tcl``). Each copy states its pin in its
+first lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Reference pin
+     - Clock arrival at SS, FF, TT
+   * - ``mau_slice``
+     - ``clk``
+     - ``u_out_buffer.g_entry[3].data[262]$_DFF_P_/CLK``
+     - 249.2, 159.9, 192.3 ps
+   * - ``mau``
+     - ``clk``
+     - ``u_dispatch.u_queue.g_entry[3].entry_data[109]$_DFF_P_/CLK``
+     - 477.5, 326.9, 380.0 ps
+   * - ``mau``
+     - ``cfg_clk``
+     - ``u_config.g_stage[6].stage_data[30]$_DFF_P_/CLK``
+     - 475.3, 334.1, 384.6 ps
+
+The pins are those of the final layouts of R11 (slice) and R13c (top). The
+scan shift SDC takes the function mode's pin. Found by the same rule in
+scan shift, the top's register would be ``u_config.g_stage[0].stage_data[21]$_DFF_P_``,
+clocked 3.6 ps (SS) to 9.3 ps (FF) later, so the top's shift budgets in the
+hand-off stand up to 9.3 ps from those that sign-off times. The slice picks
+the same register in both modes.
+
 Programming after power-up
 --------------------------
 

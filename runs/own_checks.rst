@@ -74,3 +74,56 @@ Each check that the project writes was run once on a bad input and failed.
      - the routed databases of 00:36 and 00:45 (top tree over all sinks)
      - setup top to slice -78.52 ps and slice to top -134.76 ps at SS, hold
        top to slice -12.27 ps at FF, each a FAIL
+   * - Flow check, pending figure
+     - the slice's final setup row in ``signoff/pending`` set to -2.0 ps,
+       against the measured -2.8 ps
+     - ``FAIL setup: worst setup slack -2.8 ps after final at SS, worse than
+       the -2.0 ps that signoff/pending lists``, exit 1 (the check of
+       ``f01e659`` printed PENDING and passed)
+   * - Flow check, pending row
+     - the same row with no figure at its start
+     - ``FAIL setup: ... the row flow_mau_slice_final_setup does not open with
+       a figure in ps``
+   * - Flow check, hold at FF
+     - the slice's final database with a hold uncertainty of 40 ps added to
+       a scratch copy of its SDC
+     - ``FAIL hold_ff: worst hold slack -21.9 ps after final at FF, not
+       listed in signoff/pending``
+   * - Flow check, router violations of the last routing stage
+     - a copy of the slice's V0 repair log that ends on ``Number of
+       violations = 3``
+     - ``FAIL drc: 3 router violations in 6_v0.log``; the check of
+       ``f01e659`` read the routed repair's log and passed
+   * - Scan items on the final databases (``make check-scan``)
+     - a copy of each level's final database with one scan flop's and one
+       clock gate's ``SE`` left open (``tests/cases/final_cut_scan_enable.tcl``)
+     - ``FAIL scan_enable: 1 SE pins not driven from scan_en`` and ``FAIL
+       gate_enable: ... 1 with SE from neither scan_en nor ... test_mode``,
+       exit 1 at both levels
+   * - Scan shift of the final netlists (``make scan-shift``)
+     - a copy of the slice's final netlist with one flop's ``SI`` tied to 0
+     - the trace stops: ``net constant 1'b0 is driven by nothing``, exit 1
+   * - Stage inputs
+     - a hold-only change in a scratch copy: the action inputs' ``-min``
+       budget in the slice's budget file set to 0, stamps recomputed with
+       the databases held (``make -o``)
+     - with the stage inputs of ``f01e659`` no stamp changed from floorplan to
+       final; now all six change, so every stage that reads the SDC reruns
+   * - Hand-off check (``tests/check_handoff.tcl``)
+     - a hand-off folder of each level made the old way, with the budget
+       file that sources the sign-off command's SDC procs by their install
+       path
+     - ``FAIL paths: ... mau_budgets.sdc:17:source /opt/signoff/sdc.tcl`` and
+       ``FAIL signoff: ... at_mean_arrival``, exit 1
+   * - Hand-off check
+     - a copy of the sign-off procs under the folder; a ``source`` line with
+       ``..``; an SDC naming a port that does not exist; a reference pin that
+       does not exist; no Liberty files
+     - ``FAIL signoff``, ``FAIL paths``, ``FAIL sdc: ... port 'no_such_port'
+       not found``, ``FAIL sdc: ... there is no pin``, ``FAIL inputs``, each
+       exit 1
+   * - Hand-off SDC generation (``flow/handoff_sdc.tcl``)
+     - a missing TT library; the clock tree flag cleared; the reference line
+       twice; the source line twice or in another file; a changed reference
+       line; a comment naming the sign-off folder left in
+     - each stops with its own message, exit 1, and writes no file

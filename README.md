@@ -152,8 +152,19 @@ Closed:
 - Equivalence of the top with copies of its clock gates: the equivalence
   step merges each copy into its original after a structural check, and
   proves the rest (`tools/README.rst`).
-- Layout stages rerun on the content of their inputs, not their dates
-  (`flow/layout.mk`).
+- Layout stages rerun on the content of their inputs, not their dates,
+  and each stage that reads an SDC lists it with every file that it
+  sources, the budget files among them (`flow/layout.mk`).
+- The flow check holds each listed miss to the figure in its row, times
+  hold at FF on the routed and final databases of both levels (slice +2.8
+  and +10.1 ps, top +0.8 and +10.0 ps, on R11 and R13c rebuilt from a
+  clean build folder), and counts the router's violations in the last
+  stage that routed (0 at both levels). The scan shift
+  simulation and the floorplan check's chain and `scan_en` items run on
+  the final netlists and databases. The hand-off SDCs name the port
+  budgets' reference pins and load without the sign-off command
+  (each seen failing on a bad input, in the record Own checks seen
+  failing).
 - Top setup from -176.3 ps (R5) to -35.7 ps (R10), output setup, minimum
   period, SLVT share (26.2% to 16.6%) of the top, on R10; setup of the
   slice.
@@ -197,7 +208,9 @@ Open (each miss is in `signoff/pending` with its figure):
   23; the dispatch queue's launch records, which any 8-cycle reset empties);
   the RTL's assertions fire on random start states before reset; 22 bits of
   the first hash register are compared by random simulation in the RTL
-  comparison, not proved; the flow's slack reads a few ps from sign-off's,
+  comparison, not proved; the top's scan shift SDC in the hand-off keeps
+  the function mode's reference register, up to 9.3 ps from the one that
+  shift mode would pick; the flow's slack reads a few ps from sign-off's,
   and tens of ps at the ports, since the flow picks one reference register
   for the port budgets at both corners, before any parasitics, where
   sign-off picks one at each on extracted wires (R14d and R15e fix both,
@@ -215,10 +228,15 @@ The test command is
 
 It runs the bench check with coverage and mutants, the four-state reset
 run, the flow at full size through routing, the routed repair, fill, GDS
-and the views of both levels, the floorplan and flow checks, the early
-sign-off of both placed databases, equivalence of the final netlists and
-the scan shift simulation, and ends with a count of passed and failed
-steps.
+and the views of both levels, the floorplan check, the flow check, the
+early sign-off of both placed databases, equivalence of the final netlists,
+the floorplan check's scan items on the final databases and the scan shift
+simulation of the final netlists, and ends with a count of passed and
+failed steps. The flow check times setup at SS after placement, routing and
+fill, and hold at SS and at FF after routing and fill, each corner in a
+session of its own, and reads the router's violations from the last stage
+that routed. A miss passes only under its row in `signoff/pending` and no
+worse than the figure that opens the row.
 `build/` should be a link to a folder under `/var/cache`.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command on
@@ -229,7 +247,10 @@ and `JOBS_mau=N` give each sign-off run its cores. Other targets: `make synth`, 
 `make abstract-slice`, `make abstract-top`, `make handoff`, `make check-final`,
 `make flat-timing`, `make flat-timing-shift`, `make bumps`, `make pictures`,
 `make readme-picture`, `make ir-picture`, `make pin-table`, `make check-floorplan`,
-`make equivalence`.
+`make check-scan`, `make equivalence`. `make handoff` writes each level's
+views and constraints with a manifest into `build/handoff`, and fails
+unless the function and scan shift SDCs load on their own there
+(Integration notes, section Hand-off views).
 
 ## Tools
 
