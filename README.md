@@ -274,6 +274,6 @@ OpenROAD-flow-scripts platform.
 | `tools/` | Tool-specific make include, synthesis script and equivalence step |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | The design descriptions that sign-off reads |
-| `tests/` | Floorplan and flow checks, and the test runner |
+| `tests/` | Floorplan, flow, final-layout and hand-off checks, flat timing, scan shift and reset benches, bad-input cases, and the test runner |
 | `doc/` | Specification, interface, review, verification and integration notes |
 | `runs/` | Run table and run records |
